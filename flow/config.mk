@@ -51,8 +51,8 @@ override export DONT_USE_CELLS = sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
 
 # Floorplan and pad ring
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
-export DIE_AREA = 0 0 3200 2180
-export CORE_AREA = 355 355 2845 1825
+export DIE_AREA = 0 0 3200 2380
+export CORE_AREA = 355 355 2845 2025
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export PAD_PITCH = 85
 export DONT_BUFFER_PORTS = 1
@@ -85,9 +85,11 @@ export SLEW_MARGIN = 20
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the leaves, and the root needs buffers
-# every 100 um.
+# every 100 um. Leaf clusters are kept within 100 um, because without a limit
+# the few ungated synchronizers of both FIFOs shared one leaf 1.4 mm wide.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+                  -distance_between_buffers 100 \
                   -balance_levels -repair_clock_nets -root_buf sg13g2_buf_16 \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -53,6 +53,12 @@ global_route -allow_congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef $::env(ECO_SPEF)
+
+# Repair slew and capacitance from the extracted wires, at the slow corner
+# where the limits bind, with the margins of the flow's own repair
+if {$corner eq "slow"} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
 if {[string match "*setup*" $repair]} {
   repair_timing -setup -setup_margin $::env(ECO_MARGIN) -verbose
 }
@@ -107,8 +113,18 @@ puts "eco: [dict size $touched] nets to reroute"
 
 global_route -end_incremental
 
-# Reroute and fill the rows again
-detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_${corner}_${mode}_${repair}_drc.rpt -verbose 1
+# Reroute, then repair the antenna ratios of the rerouted nets
+set route_report $::env(ECO_REPORT_DIR)/eco_${corner}_${mode}_${repair}_drc.rpt
+detailed_route -output_drc $route_report -verbose 1
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 3} {
+  repair_antennas
+  detailed_route -output_drc $route_report -verbose 1
+  incr antenna_round
+}
+puts "eco: $antenna_round rounds of antenna repair"
+
+# Fill the rows again
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -27,6 +27,21 @@ proc overlaps {box x1 y1 x2 y2} {
   expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
 }
 
+# Place a via array unless one of the net already lies there. Two arrays
+# that overlap merge their cuts into oversized, too closely spaced shapes
+# (TV2.a, TV2.b), and the one that is there already joins both layers.
+proc add_via {swire via x y existing} {
+  set box [$via getBBox]
+  set half_x [expr {([$box xMax] - [$box xMin]) / 2 + [ord::microns_to_dbu 1.1]}]
+  set half_y [expr {([$box yMax] - [$box yMin]) / 2 + [ord::microns_to_dbu 1.1]}]
+  foreach other $existing {
+    if {[overlaps $other [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]} {
+      return
+    }
+  }
+  odb::dbSBox_create $swire $via $x $y STRIPE
+}
+
 # Use the ring corner's via, which joins two full-width ring segments
 set corner_vias {}
 foreach net_name {VDD VSS} {
@@ -123,10 +138,16 @@ foreach inst [$block getInsts] {
       }
     }
 
-    # Skip a strap that would touch the other supply's straps or ring
+    # Skip a strap that would touch the other supply's shapes, or pass an
+    # own shape closer than the layer's spacing without joining it
+    set space [ord::microns_to_dbu 2.5]
     set clear 1
     foreach shape [dict get $shapes $other,$layer] {
-      if {[overlaps $shape $x1 $y1 $x2 $y2]} { set clear 0 }
+      if {[overlaps $shape [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]]} { set clear 0 }
+    }
+    foreach shape [dict get $shapes $net_name,$layer] {
+      if {[overlaps $shape [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]]
+          && ![overlaps $shape $x1 $y1 $x2 $y2]} { set clear 0 }
     }
     if {!$clear} continue
 
@@ -141,7 +162,7 @@ foreach inst [$block getInsts] {
         set via_x [expr {([$ring_segment xMin] + [$ring_segment xMax]) / 2}]
         set via_y [expr {($y1 + $y2) / 2}]
       }
-      odb::dbSBox_create $swire $via $via_x $via_y STRIPE
+      add_via $swire $via $via_x $via_y [dict get $shapes $net_name,via]
     }
 
     # Join a TopMetal2 VSS strap to the pad's TopMetal1 vss rail
@@ -152,7 +173,7 @@ foreach inst [$block getInsts] {
       } else {
         set via_x [expr {[$box xMin] + $rail_middle}]
       }
-      odb::dbSBox_create $swire $via $via_x [expr {($y1 + $y2) / 2}] STRIPE
+      add_via $swire $via $via_x [expr {($y1 + $y2) / 2}] [dict get $shapes $net_name,via]
     }
     incr feeds
   }

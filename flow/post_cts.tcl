@@ -58,6 +58,54 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: $split_count buffers cloned to meet the fanout limit"
+
+# Buffer the test_mode net
+# The flow holds test_mode by case analysis, so the resizer sees no slew on
+# its net, which runs from the north pad to the scan-out muxes at the south
+# edge. Give the far loads a buffer at their centre and the pad a buffer that
+# drives the rest.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+proc ::buffer_loads {block master net loads name x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+set pad [$block findInst u_pad_test_mode]
+set test_net [[$pad findITerm p2c] getNet]
+lassign [$pad getLocation] pad_x pad_y
+set near {}
+set far {}
+set far_x 0
+set far_y 0
+foreach iterm [$test_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  if {abs($y - $pad_y) > [ord::microns_to_dbu 600]} {
+    lappend far $iterm
+    incr far_x $x
+    incr far_y $y
+  } else {
+    lappend near $iterm
+  }
+}
+if {[llength $far]} {
+  ::buffer_loads $block $buffer_master $test_net $far test_mode_far \
+    [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+  lappend near [[$block findInst test_mode_far] findITerm A]
+}
+set core_box [$block getCoreArea]
+::buffer_loads $block $buffer_master $test_net $near test_mode_pad $pad_x \
+  [expr {min(max($pad_y, [$core_box yMin]), [$core_box yMax] - [ord::microns_to_dbu 10])}]
+puts "test_mode: [llength $far] far loads and [expr {[llength $near] - ([llength $far] > 0)}] near loads buffered"
 detailed_placement
 global_connect
 estimate_parasitics -placement
