@@ -3,7 +3,6 @@
 # One corner and one mode a round, as sign-off times them. The round repairs
 # with extracted parasitics, legalises the new and resized cells, and reroutes
 # only the nets whose pins changed or moved.
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(PLATFORM_DIR)
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
@@ -11,21 +10,8 @@ set repair $::env(ECO_REPAIR)
 puts "eco: $repair repair in $mode at the $corner corner"
 
 # Read the views of the corner
-if {$corner eq "slow"} {
-  set cells slow_1p08V_125C
-  set pads slow_1p08V_3p0V_125C
-  set memories slow_1p08V_125C
-} else {
-  set cells fast_1p32V_m40C
-  set pads fast_1p32V_3p6V_m40C
-  set memories fast_1p32V_m55C
-}
 read_lef $platform/lef/sg13g2_tech.lef
-read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
-read_liberty $pdk/sg13g2_io/lib/sg13g2_io_$pads.lib
-foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_liberty $pdk/sg13g2_sram/lib/${macro}_$memories.lib
-}
+source $::env(FLOW_DIR)/corner_views.tcl
 read_db $::env(ECO_INPUT)
 source $platform/setRC.tcl
 read_sdc $::env(ECO_SDC)

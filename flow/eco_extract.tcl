@@ -14,7 +14,7 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 write_spef $::env(ECO_SPEF).nominal
 
 # Scale capacitance to the corner, 12% up at slow and 12% down at fast
-set scale [expr {$::env(ECO_CORNER) eq "slow" ? "1.12" : "0.88"}]
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $::env(ECO_CORNER)]
 set source [open $::env(ECO_SPEF).nominal r]
 set target [open $::env(ECO_SPEF) w]
 while {[gets $source line] >= 0} {

@@ -5,7 +5,7 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/kfa_chip/base
 
-.PHONY: synth floorplan place cts shift-hold global-route route eco supply finish stage-timing check-floorplan flow-clean seal-fill density
+.PHONY: synth floorplan place cts shift-hold global-route route eco supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
 
 synth:
 	$(FLOW_MAKE) synth
@@ -137,3 +137,31 @@ density: $(FLOW_RESULTS)/6_sealed.gds
 	  status=$$?; grep -oE "[A-Za-z0-9]+ +Density % = .*|Violated rules.*|Check Passed.*" $(FLOW_WORK)/density.log; \
 	  if [ $$status -ne 0 ]; then echo "density: FAIL (status $$status, log $(FLOW_WORK)/density.log)"; exit 1; fi; \
 	  echo "density: PASS"
+
+# Hand-off views: sealed GDS, abstract, netlists, timing models, parasitics
+# and constraints of every corner
+HANDOFF_DIR = $(CURDIR)/build/handoff
+HANDOFF_CORNERS = slow typ fast
+
+handoff: $(FLOW_RESULTS)/6_sealed.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_sealed.gds $(HANDOFF_DIR)/kfa_chip.gds
+	cp constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF_DIR)/
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: $$corner parasitics"; \
+	  ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_CORNER=$$corner ECO_SPEF=$(HANDOFF_DIR)/kfa_chip_$$corner.spef \
+	    openroad -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/eco_extract.tcl \
+	    > $(HANDOFF_DIR)/extract_$$corner.log 2>&1 || exit 1; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/kfa_chip_$$corner.spef HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
+	    FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	  grep "^worst slack" $(HANDOFF_DIR)/views_$$corner.log | sed "s/^/handoff: $$corner /"; \
+	done
+	@for view in kfa_chip.gds kfa_chip.lef kfa_chip.v kfa_chip.pg.v func.sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),kfa_chip_$(corner).lib kfa_chip_$(corner).spef); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing"; exit 1; }; \
+	done
+	@echo "handoff: views in $(HANDOFF_DIR)"
