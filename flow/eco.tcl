@@ -37,13 +37,39 @@ source $::env(FLOW_DIR)/fastroute.tcl
 remove_fillers
 global_route -allow_congestion
 global_route -start_incremental
+
 estimate_parasitics -global_routing
 read_spef $::env(ECO_SPEF)
 
-# Repair slew and capacitance from the extracted wires, at the slow corner
-# where the limits bind, with the margins of the flow's own repair
-if {$corner eq "slow"} {
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
+# Take the flow's hold delay off paths that miss setup
+# The flow's hold repair, with both corners in one session, put delay cells on
+# stems that setup-critical paths share with hold-critical ones. Each such cell
+# becomes a plain buffer here, and the fast round puts hold delay back in front
+# of the endpoints that need it. A swap keeps the nets, where removing the
+# cell crashes the incremental global router.
+if {[string match "*setup*" $repair]} {
+  set delay_cells [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[get_property $cell ref_name] eq "sg13g2_dlygate4sd3_1" && [string match "hold*" $name]} {
+        dict set delay_cells $name 1
+      }
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+  foreach name [dict keys $delay_cells] {
+    set inst [$block findInst $name]
+    if {![$inst isDoNotTouch]} {
+      $inst swapMaster $buffer_master
+    }
+  }
+  puts "eco: [dict size $delay_cells] hold cells on setup paths made buffers"
 }
 if {[string match "*setup*" $repair]} {
   repair_timing -setup -setup_margin $::env(ECO_MARGIN) -verbose
@@ -72,6 +98,16 @@ if {[string match "*hold*" $repair]} {
   }
 }
 puts "eco: $delay_count delay cells in front of hold endpoints"
+
+# Repair slew and capacitance from the extracted wires, at the slow corner
+# where the limits bind, with the margins of the flow's own repair. The nets
+# get placement estimates, because building them from the global routes
+# stops on a net whose route misses a pin (RSZ-0074).
+if {$corner eq "slow"} {
+  estimate_parasitics -placement
+  read_spef $::env(ECO_SPEF)
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
 detailed_placement
 
 # Unroute every net whose pins changed or moved
