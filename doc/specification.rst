@@ -635,8 +635,8 @@ The port timing is in *Oilfish-KFA interface*, section Ports.
 Floorplan
 =========
 
-The die is about 3200 x 1850 um and the core about 2490 x 1140 um, derived
-below. The outline is fixed at RTL freeze from the placed cell area. The core is
+The die is 3200 x 2380 um and the core 2490 x 1670 um, derived below and
+fixed at RTL freeze from the placed cell area. The core is
 laid out by data flow, from the link at the south edge to the compute band in
 the middle.
 
@@ -753,13 +753,15 @@ is held at 53%. The macro area comes from the LEF outlines.
      -
      - 0.880
 
-The cells are planned at 0.55 to 0.65 mm2, so the core needs (0.880 + 0.55) /
-0.53 = 2.70 mm2 to (0.880 + 0.65) / 0.53 = 2.89 mm2. At 2490 um width that is a
-height of 1084 to 1159 um, and 1140 um is planned (cells at 0.62 mm2). The die
-adds 2 x (35 + 180 + 140) = 710 um, which gives 1850 um. The FIFOs stand 703 um
+The cells were planned at 0.55 to 0.65 mm2, which would have given a core
+1140 um high and a die 1850 um high. The routed chip of the first full run
+holds 1.310 mm2 of cells, because the clock tree, hold repair, antenna diodes
+and scan flops add about a quarter to the synthesized area. The core therefore
+needs (0.880 + 1.310) / 0.53 = 4.13 mm2, which at 2490 um width is 1660 um
+high, and 1670 um is used (core from 355 to 2025 um). The die adds
+2 x (35 + 180 + 140) = 710 um, which gives 2380 um. The FIFOs stand 703 um
 tall from the south edge of the core and stay clear of the north row, which
-starts 191 um below the top, at 949 um. The outline is fixed at RTL freeze from
-the placed cell area.
+starts 191 um below the top of the core.
 
 SRAM read stage
 ---------------
