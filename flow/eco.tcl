@@ -108,6 +108,86 @@ if {$corner eq "slow"} {
   read_spef $::env(ECO_SPEF)
   repair_design -slew_margin 20 -cap_margin 20 -verbose
 }
+
+# Split clock leaves whose registers see a slow edge
+# The tree builder hangs a few distant registers (FIFO synchronizers) on
+# leaves up to 1.4 mm wide, whose edge at those registers exceeds the clock
+# slew limit. On each leaf with a register clock pin slower than 0.15 ns at
+# this corner, a buffer beside each distant group of register clock pins takes
+# them over, so the long wire ends at a buffer input. Clock gates are left
+# where they are, because a later gate would delay its whole unit.
+if {[string match "*clock*" $repair]} {
+  set slow_nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > 0.15 && [string match "sg13g2_*df*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set slow_nets [$net getName] $net
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set reach [ord::microns_to_dbu 200]
+  set radius [ord::microns_to_dbu 100]
+  set split_count 0
+  foreach net [dict values $slow_nets] {
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch] || [[$iterm getMTerm] getName] ne "CLK"
+          || ![string match "sg13g2_*df*" $master]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+
+    # Group the distant pins around the first one left, and buffer each group
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      set sum_x 0
+      set sum_y 0
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+          lappend group $iterm
+          incr sum_x $x
+          incr sum_y $y
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set name eco_clock_split_$split_count
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      puts "eco: [llength $group] clock pins of [$net getName] moved to $name"
+      incr split_count
+    }
+  }
+  puts "eco: [dict size $slow_nets] clock nets with a slow edge, $split_count buffers beside distant pins"
+}
 detailed_placement
 
 # Unroute every net whose pins changed or moved
@@ -120,7 +200,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }

@@ -38,7 +38,7 @@ route: global-route
 	$(FLOW_MAKE) route
 
 # Timing ECO on the routed database, one corner and mode a round
-ECO_ROUNDS = slow:func:setup_hold fast:func:hold fast:shift:hold slow:shift:hold
+ECO_ROUNDS = slow:func:setup_hold fast:func:hold fast:shift:hold slow:shift:hold slow:func:clock fast:func:hold fast:shift:hold
 eco: route $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_extract.tcl constraints/func.sdc constraints/shift.sdc constraints/common.tcl
