@@ -20,4 +20,4 @@ view.zoom_fit()
 
 # Render
 print(f"picture: {gds_path} to {picture_path}")
-view.save_image(picture_path, 1200, 820)
+view.save_image(picture_path, 960, 720)
