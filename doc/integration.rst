@@ -121,11 +121,14 @@ high the link data pads carry the eight scan chains, every flop runs on
 not meant for the board.
 
 
-Not signed off
-==============
+Sign-off status
+===============
 
-The layout is not signed off. The die outline, the power grid and the timing
-figures are planned values, and figures marked as estimates in *Oilfish-KFA
-specification* rest on SRAM timing models and are such. The epoch, recurrence
-and MBIST cycle counts have not yet been measured on the chip testbench, and the
-power and IR-drop figures of the three workloads do not exist yet.
+The layout of run full-3 is the one to integrate. Its figures are those of
+the sign-off command and the project checks on the final netlist, the
+extracted parasitics and the sealed GDS, as listed in the README and in the
+record of run full-3 (``runs/full_3.rst``). Timing uses the kit's SRAM Liberty
+views at the slow, typical and fast corners, and RTL simulation uses the kit's
+behavioural SRAM models. Power is taken at the typical corner from the
+activity of the full-load run without cell delays, so glitch power is left
+out.

@@ -1074,6 +1074,7 @@ Verification status
 tests (``make pytest``) generate the bench cases in ``tests/cases/``. On the
 RTL the chip testbench measures ``epoch_cycles`` 27,549, ``recurrence_cycles``
 13, ``mbist_cycles`` 5,196 and ``workload_cycles`` 42,477. Other cycle counts
-in this document are derived unless a measurement is given. Run full-2 (``runs/full_2.rst``) repeated the bench on the synthesized and the
-final netlist, from random and all-ones starts, and MBIST on the final
-netlist in 5,196 cycles.
+in this document are derived unless a measurement is given. Runs full-2 and
+full-3 (``runs/full_2.rst``, ``runs/full_3.rst``) repeated the bench on the
+synthesized and the final netlist, from random and all-ones starts, and MBIST
+on the final netlist in 5,196 cycles. Run full-3 is signed off.

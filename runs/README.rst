@@ -56,3 +56,31 @@ beside this file.
      - 98 grid markers (TV2.a, TV2.b, TM2.b, TM1.b); density passes
      - 1.310 (70,668 cells), 60.0%
      - ``full_2.rst``
+   * - full-3, placed
+     - detailed placement on the frozen outline
+     - -0.80 / -0.80 / +6.07 (link_tx outputs with ideal clocks; core_clk
+       +0.65)
+     - -6.94
+     - -0.48 (ideal clocks)
+     - not routed
+     - not run
+     - 1.02 (46% with SRAMs)
+     - ``full_3.rst``
+   * - full-3, ECO round 4
+     - sealed and filled GDS after four ECO rounds
+     - +0.162 / +0.162 / +7.663
+     - 0
+     - +0.034 (fast)
+     - none
+     - none (591 rules and density)
+     - 1.292 (69,659 cells), 52.3%
+     - ``full_3.rst``
+   * - full-3, ECO round 7
+     - signed off (SIGNOFF PASS), sealed and filled GDS
+     - +0.161 / +0.161 / +7.663
+     - 0
+     - +0.034 (fast)
+     - none
+     - none (591 rules and density)
+     - 1.292 (69,671 cells), 52.3%
+     - ``full_3.rst``

@@ -122,3 +122,97 @@ The project checks passed on the final netlist and database: scan_shift (8
 chains of 1,261 or 1,262 flops), xprop (0 unknown of 19,292 samples),
 power_ratios (idle 9.6%, partial 31.5%), clock_gate_share (96.1%),
 utilization (52.3%), pad_order and mbist_final (5,196 cycles, 11 macros).
+
+Clock ECO and final sign-off
+----------------------------
+
+ECO rounds 5 to 7 ran on the database of round 4 with the ECO of commit
+c89f41a (round 5 splits slow clock leaves, and the ECO reroutes touched clock
+nets too). A clean ``make`` runs all seven rounds with that commit's ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - ECO round 5, clock, func, slow
+     - 7 leaves with a register clock pin slower than 0.15 ns, 10 buffers
+       beside 26 distant clock pins, 86 nets rerouted, 1 round of antenna
+       repair
+   * - ECO round 6, hold, func, fast
+     - 2 nets rerouted
+   * - ECO round 7, hold, shift, fast
+     - no change
+   * - Final database
+     - 69,671 cells, 1.292 mm2 of cells, 52.3% of the core
+
+``signoff run signoff/kfa_chip.toml -j 8`` then ran every check on the sealed
+GDS with an empty pending list, and ``make project-checks`` ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typ / fast (ns)
+     - Hold slow / typ / fast (ns)
+   * - func
+     - +0.161 / +3.009 / +3.531
+     - +0.148 / +0.089 / +0.034
+   * - mbist
+     - +0.161 / +3.009 / +3.531
+     - +0.148 / +0.089 / +0.034
+   * - shift
+     - +7.663 / +8.206 / +8.454
+     - +0.148 / +0.089 / +0.034
+
+The run ended ``SIGNOFF PASS kfa_chip: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``. Its main lines:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 429 s
+   PASS  clocks       21 of 21 items passed, 683 s
+   PASS  drc          3 of 3 items passed, 1549 s
+   PASS  record       19 of 19 items passed, 0 s
+   slew/func/typ_1p20V_25C 126.55 ps (at most 150), u_core.u_link_tx.u_fifo.read_gray_sync[0].u_sync.stage1_q$_DFF_PN0_/CLK; 0 of 10091 pins over
+   drop/VDD 0.23342 % (at most 1.6), 2.8 mV at clkbuf_1_0_2_core_clk_p2c (1381.2, 1265.79)
+   drop/VSS 0.31083 % (at most 1.6), 3.73 mV at clkbuf_1_0_2_core_clk_p2c_regs (1846.8, 1293.15)
+   top/kfa_chip compared 562247 instances, 67204 nets and 40 ports
+
+The record check compared the run's figures with ``runs/signoff.csv``, which
+the sign-off after round 4 wrote, and all 19 lie within 2%. Power at full load
+was 66.1 mW at the typical corner (17.9 mW in the pads). The kit's extra DRC
+rules were not run (``decks.extra_rules = false``, which the command allows
+over 10,000 cells), and 940 markers where the kit's bond pads meet their I/O
+cells are noted by the command and not counted. The project checks passed
+with the same figures as after round 4. ``make handoff`` then wrote the views
+of this database, and its timing sessions read setup +0.16 ns (slow) and hold
++0.03 ns (fast), as sign-off did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run full-2
+     - Run full-3
+   * - Worst setup (ns)
+     - -0.025
+     - +0.161
+   * - Worst hold (ns)
+     - -0.014
+     - +0.034
+   * - Clock slew at the typical corner (ps)
+     - 276
+     - 127
+   * - DRC markers
+     - 98
+     - 0
+   * - Antenna nets
+     - 5
+     - 0
+   * - Utilization
+     - 60.0%
+     - 52.3%
+   * - Full-load power (mW)
+     - 68.2
+     - 66.1
