@@ -179,6 +179,19 @@ rebuilt, levels, faults``. Its main lines:
    drop/VSS 0.31083 % (at most 1.6), 3.73 mV at clkbuf_1_0_2_core_clk_p2c_regs (1846.8, 1293.15)
    top/kfa_chip compared 562247 instances, 67204 nets and 40 ports
 
+The worst setup path at the slow corner runs between the two lanes' request
+address registers, through 15 gates of the lane-to-lane request logic:
+
+.. code-block:: text
+
+   Startpoint: u_core.u_lane[0].u_fma_lane.req_addr[1]$_DFFE_PP_
+   Endpoint: u_core.u_lane[1].u_fma_lane.req_addr[2]$_DFFE_PP_
+     3.7607 ^ u_core.u_lane[0].u_fma_lane.req_addr[1]$_DFFE_PP_/CLK
+    11.1015 ^ u_core.u_lane[1].u_fma_lane.req_addr[2]$_DFFE_PP_/D
+    11.8093 ^ u_core.u_lane[1].u_fma_lane.req_addr[2]$_DFFE_PP_/CLK
+    11.2623   data required time
+     0.1608   slack (MET)
+
 The record check compared the run's figures with ``runs/signoff.csv``, which
 the sign-off after round 4 wrote, and all 19 lie within 2%. Power at full load
 was 66.1 mW at the typical corner (17.9 mW in the pads). The kit's extra DRC
