@@ -180,7 +180,7 @@ rebuilt, levels, faults``. Its main lines:
    top/kfa_chip compared 562247 instances, 67204 nets and 40 ports
 
 The worst setup path at the slow corner runs between the two lanes' request
-address registers, through 15 gates of the lane-to-lane request logic:
+address registers, through 19 cells of request logic:
 
 .. code-block:: text
 
