@@ -2,30 +2,54 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
-FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/kfa_chip/base
 
-.PHONY: synth floorplan place cts shift-hold global-route route eco supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
+.PHONY: stage-keys synth floorplan place cts shift-hold global-route route eco supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
 
-synth:
+# Repair margins of the tree and ECO stages
+SHIFT_HOLD_MARGIN = 0.05
+ECO_MARGIN = 0.05
+ECO_DELAY_CELL_NS_slow = 0.5
+ECO_DELAY_CELL_NS_fast = 0.25
+
+# Timing ECO on the routed database, one corner and mode a round
+ECO_ROUNDS = slow:func:setup_hold fast:func:hold fast:shift:hold slow:shift:hold slow:func:clock fast:func:hold fast:shift:hold
+
+# A stage is kept only while the content of its inputs, the thread count and
+# the tools are those that built it. File dates are not used, because a new
+# checkout or a restored build folder changes them. Each stage is marked once
+# it has finished.
+STAGE_KEYS = $(PYTHON) flow/stage_keys.py --work $(FLOW_WORK) --threads $(THREADS) --rounds "$(ECO_ROUNDS)" \
+  --cts-settings "shift_hold_margin=$(SHIFT_HOLD_MARGIN)" \
+  --eco-settings "margin=$(ECO_MARGIN) delay_slow=$(ECO_DELAY_CELL_NS_slow) delay_fast=$(ECO_DELAY_CELL_NS_fast)"
+
+stage-keys:
+	@if [ -z "$(STAGE_KEYS_READY)" ]; then $(STAGE_KEYS) prepare; fi
+
+synth: | stage-keys
 	$(FLOW_MAKE) synth
+	@$(STAGE_KEYS) mark synth
 
-floorplan:
+floorplan: | stage-keys
 	$(FLOW_MAKE) floorplan
+	@$(STAGE_KEYS) mark synth floorplan
 
-place:
+place: | stage-keys
 	$(FLOW_MAKE) place
+	@$(STAGE_KEYS) mark synth floorplan place
 
 cts: place
 	$(FLOW_MAKE) cts
-	$(MAKE) --no-print-directory shift-hold
+	$(MAKE) --no-print-directory STAGE_KEYS_READY=1 shift-hold
+	@$(STAGE_KEYS) mark cts
 
 # Hold repair in scan shift, on the tree's database
 shift-hold: $(FLOW_RESULTS)/4_2_shift_hold.odb
 
 $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb constraints/shift.sdc constraints/common.tcl flow/shift_hold.tcl
 	cd $(FLOW_WORK) && RESULTS_DIR=$(FLOW_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	  KFA_SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc HOLD_SLACK_MARGIN=0.05 \
+	  KFA_SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) \
 	  DONT_USE_CELLS="sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*" \
 	  openroad -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/shift_hold.tcl \
 	  > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/4_2_shift_hold.log 2>&1
@@ -33,12 +57,12 @@ $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb constraints/shif
 
 global-route: cts
 	$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
+	@$(STAGE_KEYS) mark grt
 
 route: global-route
 	$(FLOW_MAKE) route
+	@$(STAGE_KEYS) mark route
 
-# Timing ECO on the routed database, one corner and mode a round
-ECO_ROUNDS = slow:func:setup_hold fast:func:hold fast:shift:hold slow:shift:hold slow:func:clock fast:func:hold fast:shift:hold
 eco: route $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/eco_extract.tcl constraints/func.sdc constraints/shift.sdc constraints/common.tcl
@@ -46,15 +70,15 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/
 	for entry in $(ECO_ROUNDS); do \
 	  IFS=: read corner mode repair <<< "$$entry"; \
 	  output=$(FLOW_RESULTS)/5_4_eco_$$round.odb; \
-	  if [ -f $$output ] && [ $$output -nt $$input ] && [ $$output -nt flow/eco.tcl ] && [ $$output -nt constraints/$$mode.sdc ]; then \
-	    echo "eco: round $$round kept, $$output is newer than its inputs"; input=$$output; round=$$((round + 1)); continue; \
+	  if [ -f $$output ]; then \
+	    echo "eco: round $$round kept"; input=$$output; round=$$((round + 1)); continue; \
 	  fi; \
 	  echo "eco: round $$round, $$repair in $$mode at $$corner"; \
 	  ECO_INPUT=$$input ECO_CORNER=$$corner ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_$$round.spef \
 	    openroad -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/eco_extract.tcl \
 	    > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_eco_$$round.extract.log 2>&1 || exit 1; \
-	  ECO_CORNER=$$corner ECO_MODE=$$mode ECO_REPAIR=$$repair ECO_MARGIN=0.05 \
-	    ECO_DELAY_CELL_NS=$$( [ $$corner = slow ] && echo 0.5 || echo 0.25 ) \
+	  ECO_CORNER=$$corner ECO_MODE=$$mode ECO_REPAIR=$$repair ECO_MARGIN=$(ECO_MARGIN) \
+	    ECO_DELAY_CELL_NS=$$( [ $$corner = slow ] && echo $(ECO_DELAY_CELL_NS_slow) || echo $(ECO_DELAY_CELL_NS_fast) ) \
 	    ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_$$round.spef ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    ECO_REPORT_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/kfa_chip/base \
 	    FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -63,9 +87,11 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/
 	    openroad -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/eco.tcl \
 	    > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_eco_$$round.log 2>&1 || exit 1; \
 	  grep "^worst slack\|^eco:" $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_eco_$$round.log; \
+	  $(STAGE_KEYS) mark eco_$$round || exit 1; \
 	  input=$$output; round=$$((round + 1)); \
 	done; \
 	cp $$input $@
+	@$(STAGE_KEYS) mark eco
 
 # Supply connections of the cells added after the grid
 supply: eco $(FLOW_RESULTS)/5_5_supply.odb
@@ -75,14 +101,15 @@ $(FLOW_RESULTS)/5_5_supply.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/supply_connect.
 	  > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_5_supply.log 2>&1
 	grep "^supply:" $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_5_supply.log
 	cp $@ $(FLOW_RESULTS)/5_route.odb
+	@$(STAGE_KEYS) mark supply
 
 finish: supply
 	$(FLOW_MAKE) finish
+	@$(STAGE_KEYS) mark finish
 
 check-floorplan:
 	openroad -python -exit -no_splash $(CURDIR)/scripts/check_floorplan.py --stitched $(FLOW_RESULTS)/3_place.odb
 
-# The stages do not depend on flow/config.mk, so clear them after a change there.
 flow-clean:
 	$(FLOW_MAKE) clean_all
 
@@ -129,6 +156,7 @@ $(FLOW_RESULTS)/6_sealed.gds: $(FLOW_RESULTS)/6_final.gds $(CURDIR)/flow/seal_fi
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(CURDIR)/flow/seal_fill.py \
 	  -rd input=$< -rd output=$(FLOW_RESULTS)/6_sealed.partial.gds
 	mv $(FLOW_RESULTS)/6_sealed.partial.gds $@
+	@$(STAGE_KEYS) mark seal
 
 density: $(FLOW_RESULTS)/6_sealed.gds
 	rm -rf $(FLOW_WORK)/density
