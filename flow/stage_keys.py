@@ -19,14 +19,14 @@ ECO_INPUTS = ["flow/eco.tcl", "flow/eco_extract.tcl", "flow/corner_views.tcl",
 
 STAGES = [
     ("synth", ["flow/config.mk", "rtl/*.sv", "flow/synth.tcl",
-               "constraints/func.sdc", "constraints/common.tcl"], ["1_*"]),
+               "constraints/func.sdc", "constraints/common.tcl"], ["clock_period.txt", "1_*", "common.tcl"]),
     ("floorplan", ["flow/make_tracks.tcl", "flow/pad_ring.tcl", "flow/port_pins.tcl",
                    "doc/pinout.csv", "flow/scan_replace.tcl", "flow/macro_place.tcl",
                    "flow/pdn.tcl", "flow/pad_feeds.tcl"], ["2_*"]),
-    ("place", ["flow/scan_stitch.tcl"], ["3_*"]),
+    ("place", ["flow/scan_stitch.tcl"], ["3_*", "scan_chains.txt"]),
     ("cts", ["flow/clock_tree.tcl", "flow/post_cts.tcl", "flow/shift_hold.tcl",
              "constraints/shift.sdc", "setting cts"], ["4_*"]),
-    ("grt", ["flow/fastroute.tcl", "flow/antenna_guard.tcl"], ["5_1_*"]),
+    ("grt", ["flow/fastroute.tcl", "flow/antenna_guard.tcl"], ["5_1_*", "route.guide"]),
     ("route", [], ["5_2_*", "5_3_*", "5_route.sdc"]),
 ]
 LATE_STAGES = [
