@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 THREADS ?= 4
 UNITS := fp mem link ctrl spi core
 
-.PHONY: all test ci cases model units pytest bench-signoff early signoff layout clean
+.PHONY: all test ci cases model units pytest bench-signoff early signoff drc-extra layout clean
 
 all: test
 
@@ -58,6 +58,15 @@ signoff: layout
 	$(SIGNOFF) run signoff/kfa_chip.toml -j $(THREADS) --record; status=$$?; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
+
+# The drc check with the kit's extra rules as well, which a sign-off run of
+# this size leaves out. The configuration differs from the sign-off one only
+# in that setting, and is written to the build folder.
+drc-extra:
+	@mkdir -p $(BUILD)/signoff
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a name = "kfa_chip"' signoff/kfa_chip.toml > $(BUILD)/signoff/kfa_chip_extra_rules.toml
+	grep -q "^extra_rules = true$$" $(BUILD)/signoff/kfa_chip_extra_rules.toml
+	$(SIGNOFF) run $(BUILD)/signoff/kfa_chip_extra_rules.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/kfa_chip_extra_rules
 
 # What CI runs
 test ci: pytest units bench-signoff place early check-floorplan
