@@ -24,6 +24,11 @@ read_spef $::env(CLOCK_SPEF)
 # Constrain the func mode with the tree's latency
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+foreach clock_name $clock_names {
+  if {[get_clocks -quiet $clock_name] eq ""} {
+    error "clock-report: no clock $clock_name in the func constraints"
+  }
+}
 sta::find_timing_cmd 1
 
 # Collect the drivers without parasitics
@@ -173,10 +178,7 @@ puts $report "late analysis unless marked early, with the derates of the constra
 set summaries {}
 
 foreach clock_name $clock_names {
-  set clock [get_clocks -quiet $clock_name]
-  if {$clock eq ""} {
-    error "clock-report: no clock $clock_name in the func constraints"
-  }
+  set clock [get_clocks $clock_name]
   set sources [get_property $clock sources]
   if {[llength $sources] != 1} {
     error "clock-report: $clock_name has [llength $sources] sources"
