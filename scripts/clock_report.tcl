@@ -573,7 +573,7 @@ foreach clock_name $clock_names {
   set typical_edge [dict get $sinks $typical_pin edge]
   set pins [lreverse [[dict get $sinks $typical_pin path] pins]]
   puts $report ""
-  puts $report "Insertion to $typical_pin, median of [llength $group] registers [expr {$prefix eq "" ? "of the clock" : "under $prefix"}], $typical_edge edge of the port"
+  puts $report "Insertion to $typical_pin, median of [llength $group] registers [expr {$prefix eq "" ? "of the clock" : "under [string trimright $prefix .]"}], $typical_edge edge of the port"
   set totals [dict create]
   set previous_time 0.0
   set previous_name $port
