@@ -8,10 +8,11 @@ CLOCK_REPORTS ?= $(CURDIR)/build/reports
 CLOCK_NAMES ?= core_clk link_rx_clk spi_sclk
 CLOCK_THREADS ?= 2
 
-.PHONY: clock-report
+.PHONY: clock-report clock-extract-always
 
-# Extract a corner's parasitics where they are missing or older than the database
-$(CLOCK_WORK)/final_%.spef: $(CLOCK_DB)
+# Extract a corner's parasitics on every call
+# A database restored with an old date would otherwise meet a stale SPEF.
+$(CLOCK_WORK)/final_%.spef: $(CLOCK_DB) clock-extract-always
 	@mkdir -p $(CLOCK_WORK)
 	@echo "clock-report: extracting $* parasitics"
 	@ECO_INPUT=$< ECO_CORNER=$* ECO_SPEF=$@.partial \
