@@ -40,6 +40,7 @@ units:
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 # Sign-off groups that need only the sources
 bench-signoff:
