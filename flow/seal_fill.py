@@ -47,6 +47,7 @@ ACTIV_INSET = 0.2
 # at sign-off and keep 2 um of clearance.
 METAL_SPACE = 0.42
 FILL_SPACE = 0.6
+FILL_RULE_SPACE = 0.42
 BLOCK_MARGIN = 2.0
 
 # Tiles are given as length along the layer's routing direction and width
@@ -193,6 +194,20 @@ def thin(tiles, drawn_areas):
     return kept, level
 
 
+def spaced(tiles):
+    """Tiles less those closer to another tile than MxFil.b allows."""
+    pairs = tiles.space_check(um(FILL_RULE_SPACE))
+    single = tiles.dup()
+    single.merged_semantics = False
+    close = pairs.polygons(1)
+    kept = single.not_interacting(close)
+    kept.merged_semantics = True
+    if not kept.space_check(um(FILL_RULE_SPACE)).is_empty():
+        print("seal_fill: FAIL: fill tiles remain closer than the filler space")
+        sys.exit(1)
+    return kept, single.count() - kept.count()
+
+
 start = time.time()
 
 # Read the layout
@@ -274,6 +289,12 @@ for name, number in METALS.items():
     fill = fill_metal(inside - keepout, name in VERTICAL, target)
     drawn_areas = bin_areas(number)
     kept, level = thin(fill, drawn_areas)
+
+    # Drop tiles that stand too close to another
+    # fill_region_multi keeps its margin within one origin only, so tiles of
+    # two origins can end up 0.2 um apart.
+    kept, dropped = spaced(kept)
+    log(f"{name} fill: {dropped} tiles dropped for the filler space")
     top.shapes(target).insert(kept)
     density = (sum(drawn_areas.values()) + kept.area()) / die.area()
     log(f"{name} fill {mm2(kept):.3f} mm2 in {kept.count()} tiles, "
