@@ -593,6 +593,72 @@ standard-cell power must stay at or below 15% of full load and partial load at
 or below 55%, measured from the final netlist's activity in those runs.
 
 
+Clock tree
+==========
+
+Each clock is buffered from its pad by the flow's tree builder, with leaves of
+at most 8 sinks (the fanout limit of the kit's Liberty) within 100 um, and a
+buffer at least every 100 um on the trunk. The unit gates of ``core_clk`` sit at
+level 6, behind five buffers from the west pad, and each unit has a tree of its
+own below its gate. The trees below different gates are not balanced against
+each other, so the skew is set by the number of gates on a register's path.
+
+The figures below are from the project's clock report (``make clock-report``)
+on the routed database of run full-4, with extracted parasitics. Insertion
+runs from the clock port, through the board driver that the constraints
+assume, to the clock pins of the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 14 12 14
+
+   * - Clock
+     - Insertion slow, min / mean / max (ns)
+     - Insertion fast, min / mean / max (ns)
+     - Skew slow / fast (ns)
+     - Levels
+     - Registers
+   * - ``core_clk``
+     - 2.161 / 3.639 / 4.324
+     - 0.940 / 1.550 / 1.824
+     - 2.163 / 0.884
+     - 8 to 19
+     - 9,716
+   * - ``link_rx_clk``
+     - 2.432 / 2.551 / 3.433
+     - 1.029 / 1.093 / 1.469
+     - 1.002 / 0.441
+     - 11 to 15
+     - 309
+   * - ``spi_sclk``
+     - 1.518 / 1.983 / 2.325
+     - 0.625 / 0.819 / 0.963
+     - 0.807 / 0.337
+     - 5 to 6
+     - 66
+
+The insertion delay of ``core_clk`` is set by its depth. A median register of
+lane 0 sees 3.75 ns at the slow corner, made up of 0.30 ns of board driver,
+0.33 ns of pad, 2.13 ns in 11 buffers, 0.73 ns in the unit gate and a register
+group gate (sg13g2_slgcp_1, the weakest cell of the tree) and 0.27 ns of wire.
+Registers behind no gate see about 2.2 ns, behind one gate 2.2 to 3.4 ns and
+behind two gates 2.9 to 4.3 ns. The falling edge of the input pad is 0.7 ns
+slower than the rising edge, which moves the falling-edge registers of the link
+and SPI later by about 0.9 ns. The SRAM clock pins are reached at 2.75 to
+3.19 ns, ahead of the mean register, which helps the SRAM input hold. Timing
+closes with these arrivals, because every path is timed with the propagated
+tree and its skew.
+
+The clock power is set by the size of the tree. ``core_clk`` has 3,484
+buffers on its register paths, 3,475 of them sg13g2_buf_16, and 244 clock gates
+and 409 dummy loads on its nets, for 9,716 registers. At full load the clock
+network takes 25.9 mW of the 56.8 mW of standard-cell power in the project's
+power report (22.0 mW of 48 mW in the sign-off command's power check). In
+idle the unit gates are closed and the clock network takes 4.2 mW, in the
+trunk above the gates and the branches that stay ungated. A smaller tree would need smaller leaf buffers or larger clusters, which the
+fanout limit of 8 bars. No target binds insertion delay, skew or clock power.
+
+
 MBIST
 =====
 

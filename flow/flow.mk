@@ -5,7 +5,7 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/kfa_chip/base
 
-.PHONY: stage-keys synth floorplan place cts shift-hold global-route route eco supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
+.PHONY: layout-picture stage-keys synth floorplan place cts shift-hold global-route route eco supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
 
 # Repair margins of the tree and ECO stages
 SHIFT_HOLD_MARGIN = 0.05
@@ -188,8 +188,23 @@ handoff: $(FLOW_RESULTS)/6_sealed.gds
 	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || exit 1; \
 	  grep "^worst slack" $(HANDOFF_DIR)/views_$$corner.log | sed "s/^/handoff: $$corner /"; \
 	done
-	@for view in kfa_chip.gds kfa_chip.lef kfa_chip.v kfa_chip.pg.v func.sdc \
-	  $(foreach corner,$(HANDOFF_CORNERS),kfa_chip_$(corner).lib kfa_chip_$(corner).spef); do \
+	cp doc/pinout.csv doc/pinout.rst $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/
+
+	@# Power, IR and clock reports, made afresh from the final database
+	rm -f $(REPORTS)/power_*.rpt $(REPORTS)/ir_*.rpt $(REPORTS)/power_ir_summary.rpt $(REPORT_WORK)/cells_*.csv
+	$(MAKE) --no-print-directory power-reports ir-reports clock-report
+	mkdir -p $(HANDOFF_DIR)/reports
+	cp $(REPORTS)/power_*.rpt $(REPORTS)/ir_*.rpt $(REPORTS)/clock_*.rpt $(HANDOFF_DIR)/reports/
+	@for view in kfa_chip.gds kfa_chip.lef kfa_chip.v kfa_chip.pg.v func.sdc mbist.sdc shift.sdc pinout.csv scan_chains.txt \
+	  $(foreach corner,$(HANDOFF_CORNERS),kfa_chip_$(corner).lib kfa_chip_$(corner).spef) \
+	  $(foreach run,workload epoch idle,reports/power_$(run).rpt reports/ir_$(run).rpt) \
+	  reports/ir_workload_x1.25.rpt reports/power_ir_summary.rpt reports/clock_slow.rpt reports/clock_fast.rpt; do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing"; exit 1; }; \
 	done
 	@echo "handoff: views in $(HANDOFF_DIR)"
+
+# Picture of the routed chip for the documentation, before seal ring and fill
+layout-picture: $(FLOW_RESULTS)/6_final.gds
+	LAYOUT_GDS=$< LAYOUT_PICTURE=$(CURDIR)/doc/images/routed.png \
+	  LAYOUT_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  $(PYTHON_EXE) scripts/layout_render.py
