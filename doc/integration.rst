@@ -2,13 +2,14 @@
 Oilfish-KFA integration notes
 =============================
 
-These notes are for placing Oilfish-KFA on a navigation module board. The pins
-and their timing are specified in *Oilfish-KFA interface*, and the pad order in
-*Oilfish-KFA pinout*.
+These notes are for placing Oilfish-KFA on a navigation module board and for
+testing it in production. The pins and their timing are specified in
+*Oilfish-KFA interface*, and the pad order in *Oilfish-KFA pinout*. The
+figures come from run full-4 (``runs/full_4.rst``) unless a row says otherwise.
 
 
-Supplies
-========
+Supplies and pads
+=================
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,138 @@ Supplies
      - 3.3 V
      - Pad ring. Timed down to 3.0 V. All signal pins are 3.3 V CMOS.
 
-Every edge has a core supply pair and two I/O supply pairs. The outputs are
-push-pull pads of 16 mA or 30 mA, and their timing assumes 10 pF of load.
+The pads are spread over the edges as follows. Positions and pad cells of each
+pin are in *Oilfish-KFA pinout*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Edge
+     - VDD and VSS
+     - IOVDD and IOVSS
+     - Signal pins
+   * - South
+     - 2 and 2
+     - 2 and 2
+     - Both link ports (22 pins) in the inherited order
+   * - North
+     - 2 and 2
+     - 2 and 2
+     - SPI (4), ``irq``, ``err``, ``test_mode``, ``scan_en``, ``bist_start``,
+       ``bist_pass``
+   * - West
+     - 1 and 1
+     - 2 and 2
+     - ``core_clk``, ``rst_n``
+   * - East
+     - 1 and 1
+     - 2 and 2
+     - ``imu_epoch``, ``pps``
+
+The outputs are push-pull pads of 16 mA or 30 mA, and their timing assumes
+10 pF of load.
+
+
+Power
+=====
+
+The table gives the power of the three workloads at the typical corner (1.2 V,
+25 C), from the final netlist's own activity in each testbench run and the
+extracted parasitics. Full load is back-to-back 24 x 24 multiply passes on both
+lanes with both links streaming, partial load is one filter epoch in each
+72,000-cycle IMU sample, and idle is the clocks running between epochs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Group (mW)
+     - Full load
+     - Partial load
+     - Idle
+   * - Standard cells
+     - 56.8
+     - 17.9 (31.5%)
+     - 5.5 (9.6%)
+   * - of which clock network
+     - 25.9
+     - 10.7
+     - 4.2
+   * - of which the two FMA lanes
+     - 24.3
+     - 4.5
+     - 0.0
+   * - SRAMs
+     - 1.4
+     - 0.1
+     - 0.0
+   * - Pads, at 10 pF on every output
+     - 18.3
+     - 9.2
+     - 8.0
+   * - Chip
+     - 76.5
+     - 27.2
+     - 13.5
+
+The split by unit and group of each workload is in the hand-off reports
+(``reports/power_*.rpt`` of ``make handoff``). The sign-off command's own power
+check, which times its own window of the full-load run, gives 66.1 mW for the
+chip, of which 47.2 mW in standard cells.
+
+Plan the core supply for 73 mW, which is 1.25 times full load. The
+static drop inside the chip at that power is in the table of section IR drop.
+The I/O supply carries the pads' own power, which depends on the board load and
+the link traffic, and which the table counts at 10 pF on every output.
+
+
+IR drop
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Case
+     - Core grid load (mW)
+     - VDD drop
+     - VSS drop
+     - Worst SRAM supply pin
+   * - Full load
+     - 58.2
+     - 3.2 mV (0.27%)
+     - 3.6 mV (0.30%)
+     - 2.9 mV (VSS, bank 6)
+   * - Partial load
+     - 18.0
+     - 1.1 mV (0.10%)
+     - 1.3 mV (0.11%)
+     - 0.9 mV (VSS, bank 6)
+   * - Idle
+     - 5.5
+     - 0.6 mV (0.05%)
+     - 0.6 mV (0.05%)
+     - 0.3 mV (VSS, bank 6)
+   * - 1.25 times full load
+     - 72.8
+     - 4.0 mV (0.34%)
+     - 4.5 mV (0.38%)
+     - 3.6 mV (VSS, bank 6)
+
+.. image:: images/ir_drop_full_load.png
+   :alt: Static drop on VDD and VSS at 1.25 times full load
+   :width: 480
+
+The drop map at 1.25 times full load is made by ``make ir-map``. The worst
+drop lies in the middle of the compute band, between the bank rows. The
+solver uses the kit's sheet and via resistances, and the pads' package and
+bond wires are not modelled.
+
+The figures are static drop from the six core supply pads to the cells and the
+SRAM supply pins, with each workload's instance power. They are reports for the
+board and package designer. The sign-off figure is the ir check of the
+sign-off command, which the README lists.
 
 
 Clocks
@@ -57,6 +188,37 @@ The three clocks need no relation to each other. ``core_clk`` and
 ``link_rx_clk`` must both run before and during a reset. For production scan
 test ``core_clk`` runs at 25 MHz.
 
+Each clock reaches its registers through a buffered tree that starts at its
+pad. The insertion delay below runs from the pad pin to the clock pins of the
+registers. It is part of the port timing of *Oilfish-KFA interface*, so you need
+not add it to the board budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Registers
+     - Insertion, slow corner (ns)
+     - Insertion, fast corner (ns)
+   * - ``core_clk``
+     - 9,716 and 11 SRAMs
+     - 2.16 to 4.32
+     - 0.94 to 1.82
+   * - ``link_rx_clk``
+     - 309 and 2 SRAM ports
+     - 2.43 to 3.43
+     - 1.03 to 1.47
+   * - ``spi_sclk``
+     - 66
+     - 1.52 to 2.33
+     - 0.63 to 0.96
+
+The forwarded ``link_tx_clk`` leaves its pad 5.67 ns (rising) and 6.17 ns
+(falling) after the ``link_rx_clk`` edge at the slow corner, and 2.47 ns and
+2.39 ns at the fast corner. The transmit data are launched from the same tree,
+and the output timing of *Oilfish-KFA interface* is met with these figures.
+
 
 Reset sequence
 ==============
@@ -70,7 +232,8 @@ Reset sequence
 #. Set the interrupt enables in CONTROL if you use ``irq``.
 
 The scratchpad holds no defined data after reset, so write every word before
-you read it.
+you read it. CONTROL.engine_reset and CONTROL.link_reset reset the engine or
+the link alone. The engine reset resets the link as well.
 
 
 Link bring-up
@@ -101,34 +264,86 @@ the MISO line. The interrupt ``irq`` and the error flag ``err`` are active-high
 outputs.
 
 
-MBIST use
-=========
+MBIST
+=====
 
-Pulse ``bist_start`` high for at least 10.9 ns, or write 1 to CONTROL.bist_start.
-The test takes about 5,200 core cycles (45 us) and less than 10,000. Then
-``bist_pass`` is high if every macro passed, and BIST_FAIL names the failing
-macros otherwise. The test leaves the engine and the link in reset and the
-memories full of March patterns, so write CONTROL with both reset bits at 0 and
-reload the scratchpad before you use the chip again.
+MBIST runs a March C- test over all 11 SRAMs through their BIST ports. Start it
+in one of two ways:
+
+* Pulse ``bist_start`` high for at least 10.9 ns. The pin is synchronized, so
+  its edge may come at any time.
+* Write 1 to CONTROL.bist_start over SPI.
+
+The test needs only ``core_clk``. It first resets the engine and the link, so
+any traffic is dropped, and ``link_rx_ready`` stays low. On the final netlist
+the test took 5,196 core cycles from the start edge to ``bist_pass``
+(45.1 us), against a limit of 10,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Result
+     - What you see
+   * - All macros pass
+     - ``bist_pass`` high, STATUS.bist_done and STATUS.bist_pass 1,
+       BIST_FAIL 0
+   * - A macro fails
+     - ``bist_pass`` stays low, STATUS.bist_done 1 and STATUS.bist_pass 0.
+       BIST_FAIL has one bit for each failing macro: bits 7 to 0 for banks 7
+       to 0, bit 8 for the descriptor RAM, bit 9 for the receive FIFO and
+       bit 10 for the transmit FIFO.
+   * - Test still running
+     - STATUS.bist_running 1, ``bist_pass`` low
+
+On a tester without SPI, wait 10,000 core cycles after the ``bist_start`` edge
+and read ``bist_pass``. After the test the engine and the link stay in reset
+and the memories hold March patterns, so write CONTROL with both reset bits at
+0 and reload the scratchpad before you use the chip again.
 
 
-Test pins
-=========
+Production scan
+===============
 
-Tie ``test_mode`` and ``scan_en`` low on a module board. With ``test_mode``
-high the link data pads carry the eight scan chains, every flop runs on
-``core_clk`` and every reset is held inactive. Scan test needs a tester and is
-not meant for the board.
+Tie ``test_mode`` and ``scan_en`` low on a module board. Scan test needs a
+tester and uses these pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Pin
+     - Use in scan test
+   * - ``test_mode``
+     - High for the whole test. Every flop runs on ``core_clk`` through the
+       test clock muxes, every reset synchronizer output is held inactive, and
+       the ``link_tx_data`` pads carry the chain outputs.
+   * - ``scan_en``
+     - High to shift, low to capture. The clock gates pass the clock while it
+       is high.
+   * - ``core_clk``
+     - Shift and capture clock, 25 MHz
+   * - ``link_rx_data[7:0]``
+     - Scan inputs, chain 0 on bit 0 to chain 7 on bit 7
+   * - ``link_tx_data[7:0]``
+     - Scan outputs, same order
+
+The eight chains hold 1,261 or 1,262 flops each, so one load takes
+1,262 shift cycles (50.5 us at 25 MHz). Every chain is
+non-inverting. In shift mode every input and output is timed at 10 ns from
+the ``core_clk`` edge. Chain order and lengths are written by the flow with the
+layout and are part of the hand-off. ``rst_n`` has no effect while
+``test_mode`` is high.
 
 
 Sign-off status
 ===============
 
-The layout of run full-3 is the one to integrate. Its figures are those of
-the sign-off command and the project checks on the final netlist, the
-extracted parasitics and the sealed GDS, as listed in the README and in the
-record of run full-3 (``runs/full_3.rst``). Timing uses the kit's SRAM Liberty
-views at the slow, typical and fast corners, and RTL simulation uses the kit's
-behavioural SRAM models. Power is taken at the typical corner from the
-activity of the full-load run without cell delays, so glitch power is left
-out.
+The layout of run full-4 is the one to integrate. It was rebuilt from the
+repository in one ``make signoff`` and gives SIGNOFF PASS with nothing open.
+Its figures are those of the sign-off command and the project checks on the
+final netlist, the extracted parasitics and the sealed GDS, as listed in the
+README. Timing uses the kit's SRAM Liberty views at the slow, typical and fast
+corners, and RTL simulation uses the kit's behavioural SRAM models. Power is
+taken at the typical corner from the activity of each workload on the final
+netlist without cell delays, so glitch power is left out.

@@ -84,3 +84,14 @@ beside this file.
      - none (591 rules and density)
      - 1.292 (69,671 cells), 52.3%
      - ``full_3.rst``
+   * - full-4
+     - signed off (SIGNOFF PASS) from one ``make signoff`` on an empty build
+       folder, sealed and filled GDS
+     - +0.161 / +0.161 / +7.663
+     - 0
+     - +0.034 (fast)
+     - none
+     - none (591 rules and density); extra rules: no marker in the filler,
+       latch-up and three other decks, one deck not finished
+     - 1.292 (69,671 cells), 52.3%
+     - ``full_4.rst``, ``release_1_0.rst``
