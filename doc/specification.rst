@@ -653,7 +653,7 @@ The clock power is set by the size of the tree. ``core_clk`` has 3,484
 buffers on its register paths, 3,475 of them sg13g2_buf_16, and 244 clock gates
 and 409 dummy loads on its nets, for 9,716 registers. At full load the clock
 network takes 25.9 mW of the 56.8 mW of standard-cell power in the project's
-power report (22.0 mW of 48 mW in the sign-off command's power check). In
+power report (22.0 mW of 47.2 mW in the sign-off command's power check). In
 idle the unit gates are closed and the clock network takes 4.2 mW, in the
 trunk above the gates and the branches that stay ungated. A smaller tree would need smaller leaf buffers or larger clusters, which the
 fanout limit of 8 bars. No target binds insertion delay, skew or clock power.
