@@ -596,68 +596,159 @@ or below 55%, measured from the final netlist's activity in those runs.
 Clock tree
 ==========
 
-Each clock is buffered from its pad by the flow's tree builder, with leaves of
-at most 8 sinks (the fanout limit of the kit's Liberty) within 100 um, and a
-buffer at least every 100 um on the trunk. The unit gates of ``core_clk`` sit at
-level 6, behind five buffers from the west pad, and each unit has a tree of its
-own below its gate. The trees below different gates are not balanced against
-each other, so the skew is set by the number of gates on a register's path.
+``core_clk`` is built to the plan below by the flow's clock scripts
+(``flow/clock_tree.tcl`` before the tree builder, ``flow/clock_balance.tcl``
+after it). They place the trunk, the gates and the trees of the register-group
+gates by query, and leave to the tree builder only the nets that fan out over a
+whole unit. ``link_rx_clk`` and ``spi_sclk`` clock 309 and 66 registers near
+their pads and are buffered by the tree builder alone.
 
-The figures below are from the project's clock report (``make clock-report``)
-on the routed database of run full-4, with extracted parasitics. Insertion
-runs from the clock port, through the board driver that the constraints
-assume, to the clock pins of the registers.
+Sinks and loads
+---------------
+
+In the func mode ``core_clk`` clocks 9,716 registers and 11 SRAM clock pins.
+Of the registers, 98% sit behind a gate: 7 unit gates from the RTL and about
+250 register-group gates from synthesis, nearly all of them below a unit gate.
+The 190 registers behind no gate are the synchronizers, the enable flops and
+the FIFO compares, spread over the whole core. The pin loads are those of the
+typical Liberty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 22 14 12 14
+   :widths: 46 18 18 18
 
-   * - Clock
-     - Insertion slow, min / mean / max (ns)
-     - Insertion fast, min / mean / max (ns)
-     - Skew slow / fast (ns)
-     - Levels
-     - Registers
-   * - ``core_clk``
-     - 2.161 / 3.639 / 4.324
-     - 0.940 / 1.550 / 1.824
-     - 2.163 / 0.884
-     - 8 to 19
+   * - Sink
+     - Pin (fF)
+     - Count
+     - Total (pF)
+   * - Register clock pin (sg13g2_sdfrbpq_1 and its kin)
+     - 2.94
      - 9,716
-   * - ``link_rx_clk``
-     - 2.432 / 2.551 / 3.433
-     - 1.029 / 1.093 / 1.469
-     - 1.002 / 0.441
-     - 11 to 15
-     - 309
-   * - ``spi_sclk``
-     - 1.518 / 1.983 / 2.325
-     - 0.625 / 0.819 / 0.963
-     - 0.807 / 0.337
-     - 5 to 6
-     - 66
+     - 28.6
+   * - Gate clock pin (sg13g2_slgcp_1)
+     - 4.98
+     - about 310
+     - 1.5
+   * - SRAM clock pin
+     - 3.80
+     - 11
+     - 0.04
 
-The insertion delay of ``core_clk`` is set by its depth. A median register of
-lane 0 sees 3.75 ns at the slow corner, made up of 0.30 ns of board driver,
-0.33 ns of pad, 2.13 ns in 11 buffers, 0.73 ns in the unit gate and a register
-group gate (sg13g2_slgcp_1, the weakest cell of the tree) and 0.27 ns of wire.
-Registers behind no gate see about 2.2 ns, behind one gate 2.2 to 3.4 ns and
-behind two gates 2.9 to 4.3 ns. The falling edge of the input pad is 0.7 ns
-slower than the rising edge, which moves the falling-edge registers of the link
-and SPI later by about 0.9 ns. The SRAM clock pins are reached at 2.75 to
-3.19 ns, ahead of the mean register, which helps the SRAM input hold. Timing
-closes with these arrivals, because every path is timed with the propagated
-tree and its skew.
+Clock wire is estimated at 0.145 fF/um, the platform's figure for clock nets.
+At the register pitch of about 18 um a leaf of eight registers spans about
+50 x 50 um and needs about 100 um of wire, so a leaf net carries 23.5 fF of
+pins and about 15 fF of wire. Leaves that collect registers from a wider area
+reach 60 to 90 fF.
 
-The clock power is set by the size of the tree. ``core_clk`` has 3,484
-buffers on its register paths, 3,475 of them sg13g2_buf_16, and 244 clock gates
-and 409 dummy loads on its nets, for 9,716 registers. At full load the clock
-network takes 25.9 mW of the 56.8 mW of standard-cell power in the project's
-power report (22.0 mW of 47.2 mW in the sign-off command's power check). In
-idle the unit gates are closed and the clock network takes 4.2 mW, in the
-trunk above the gates and the branches that stay ungated. A smaller tree would need smaller leaf buffers or larger clusters, which the
-fanout limit of 8 bars. No target binds insertion delay, skew or clock power.
+Structure
+---------
 
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part
+     - Design
+   * - Trunk
+     - The clock enters at the west pad at mid-height. A sg13g2_buf_16 at the
+       core's west edge and one every 400 um after it carry it to the centre of
+       the registers at (1548, 1334) um, four buffers in all. A buf_16 drives
+       400 um (58 fF) and the next buffer (17 fF) with an edge of about 50 ps.
+   * - Root
+     - The last trunk net drives two sg13g2_buf_16 beside it. The unit driver
+       drives the clock pins of the seven unit gates, which stand side by side
+       at the centre. The root driver drives every other load of the pad: the
+       ungated registers, the group gates of ungated logic, and the core
+       inputs of the two test clock muxes.
+   * - Unit gates
+     - Each unit gate (sg13g2_slgcp_1, with the drive of the smallest buffer)
+       drives one buffer beside it, and that buffer drives the unit's net,
+       which reaches up to 1 mm from the centre. The enable flop of each gate
+       stands next to it on the ungated clock.
+   * - Unit trees
+     - The tree builder buffers the root net and the net of each unit, with
+       leaves of at most 8 sinks (the kit's fanout limit) within 100 um. The
+       sinks are the unit's registers behind no group gate and its group
+       gates. The tree builder keeps the SRAM clock pins on nets of their own,
+       apart from the registers.
+   * - Group gates
+     - Each register-group gate is placed at the centre of its registers. A
+       gate whose registers lie more than 200 um apart is copied once for each
+       place, and a gate of more than 64 registers once for each 64.
+   * - Group trees
+     - Each group gate drives a buffer beside it. Up to 8 registers hang on
+       that buffer, and up to 64 on leaf buffers below it. The registers are
+       cut into clusters of at most 8 across the longer side of their area,
+       and each leaf stands at the centre of its cluster.
+   * - Sizes
+     - Every tree buffer below the trunk is sized to its load once the tree is
+       built. A leaf, which drives registers, takes the smallest buffer that
+       carries at most 27.5 fF per unit of drive (sg13g2_buf_2 up to 55 fF,
+       buf_4 up to 110 fF, buf_8 up to 220 fF). Its edge then stays within
+       0.12 ns at the typical corner, inside the 0.15 ns limit. A buffer that
+       drives other tree cells takes 11.25 fF per unit, so that the few upper
+       levels stay fast. Larger loads take a buf_16.
+   * - Balance
+     - The trees below different gates have different depths. After sizing, a
+       script walks the tree from the end of the trunk down and delays each
+       early branch at its input, or just after its gate for a gated branch,
+       so that the delay stops with the gate's clock. A branch is delayed by no
+       more than its latest register allows, so the latest arrival sets the
+       insertion and no register moves past it. Long delays are made of
+       sg13g2_dlygate4sd3_1 (about 0.6 ns at the slow corner) and the rest of
+       sg13g2_dlygate4sd1_1 and sg13g2_buf_2. No dummy load is used.
+   * - SRAMs
+     - Branches that clock an SRAM are not delayed. The banks then see the
+       clock about 0.8 ns before the registers, which helps their 0.85 ns input
+       hold at the slow corner, while the 6.4 ns read still leaves about 2 ns
+       to the bank-port register.
+
+Levels
+------
+
+The levels count cells after the pad cell. The times are at the slow corner
+with 5% OCV and the placement estimate of the wires, before balancing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 12 12
+
+   * - Register
+     - Cells from the pad
+     - Cells
+     - Arrival (ns)
+   * - Behind no gate
+     - 4 trunk, root driver, 3 to 5 levels of the root tree
+     - 8 to 10
+     - 2.4 to 2.8
+   * - Behind one gate
+     - 4 trunk, unit driver, unit gate, gate buffer, 3 to 5 levels of the unit
+       tree
+     - 10 to 12
+     - 2.3 to 3.3
+   * - Behind two gates
+     - 4 trunk, unit driver, unit gate, gate buffer, 3 to 4 levels of the unit
+       tree, group gate, group buffer, up to one leaf level
+     - 11 to 14
+     - 2.6 to 3.5
+
+A tree level takes 0.15 to 0.25 ns at the slow corner, a gate about 0.2 ns
+with a buffer beside it, and the board driver, pad and trunk 1.0 ns together.
+The balancing step moves every register up to within about 0.25 ns of the
+latest, with a chain of up to about 1 ns on the registers behind no gate.
+
+Power
+-----
+
+With every gate open, the switched capacitance of the tree is about 60 pF:
+28.6 pF of register pins, 1.5 pF of gate pins, about 6 pF of buffer inputs,
+and about 25 pF of wire, most of it in the leaves. At 1.2 V and 115.2 MHz each
+picofarad switched every cycle costs 0.166 mW, so switching takes about
+10 mW with every gate open. The buffers' internal power adds about 4 mW, most
+of it in the leaves, which is why the leaves are the smallest buffers that keep
+the edge. At full load many group gates are closed in most cycles (an
+accumulator row is written once every 24 cycles), so the clock power of the
+workload lies well below that bound.
 
 MBIST
 =====

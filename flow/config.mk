@@ -84,14 +84,16 @@ export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the leaves, and the root needs buffers
-# every 100 um. Leaf clusters are kept within 100 um, because without a limit
-# the few ungated synchronizers of both FIFOs shared one leaf 1.4 mm wide.
+# The preparation script builds the trunk, places the gates, builds the trees
+# below the register-group gates and lists the nets that are left to the tree
+# builder: the root net and the net of each unit gate. Liberty's fanout limit
+# of 8 binds the leaves. The tree builder's own buffer sizes are a start only,
+# since every tree buffer is sized to its load after the tree is built.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-                  -distance_between_buffers 100 \
-                  -balance_levels -repair_clock_nets -root_buf sg13g2_buf_16 \
-                  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+                  -distance_between_buffers 300 -repair_clock_nets -dont_use_dummy_load \
+                  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export KFA_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc

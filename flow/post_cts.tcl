@@ -110,6 +110,9 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
+# Balance the branches of the core clock
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_balance.tcl]
+
 # Repair setup and hold at both corners
 report_worst_slack -max
 report_worst_slack -min

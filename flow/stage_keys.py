@@ -24,7 +24,7 @@ STAGES = [
                    "doc/pinout.csv", "flow/scan_replace.tcl", "flow/macro_place.tcl",
                    "flow/pdn.tcl", "flow/pad_feeds.tcl"], ["2_*"]),
     ("place", ["flow/scan_stitch.tcl"], ["3_*", "scan_chains.txt"]),
-    ("cts", ["flow/clock_tree.tcl", "flow/post_cts.tcl", "flow/shift_hold.tcl",
+    ("cts", ["flow/clock_tree.tcl", "flow/clock_balance.tcl", "flow/post_cts.tcl", "flow/shift_hold.tcl",
              "constraints/shift.sdc", "setting cts"], ["4_*"]),
     ("grt", ["flow/fastroute.tcl", "flow/antenna_guard.tcl"], ["5_1_*", "route.guide"]),
     ("route", [], ["5_2_*", "5_3_*", "5_route.sdc"]),

@@ -9,7 +9,7 @@ FINAL_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 POWER_PARASITICS ?= --spef $(FINAL_SPEF)
 CHECK_THREADS ?= 3
 CHECK_WORK ?= $(CURDIR)/build/checks
-PROJECT_CHECKS := scan_shift xprop power_ratios clock_gate_share utilization pad_order mbist_final
+PROJECT_CHECKS := scan_shift xprop power_ratios clock_gate_share clock_targets utilization pad_order mbist_final
 
 .PHONY: project-checks $(PROJECT_CHECKS)
 
@@ -34,6 +34,21 @@ pad_order:
 clock_gate_share:
 	@mkdir -p $(CHECK_WORK)
 	$(PYTHON) -u scripts/clock_gate_share.py $(FINAL_NETLIST) 2>&1 | tee $(CHECK_WORK)/$@.log; exit $${PIPESTATUS[0]}
+
+# Core clock targets of the specification's section Clock tree, from the
+# clock report of the final database and the sign-off run's power figure
+SIGNOFF_REPORT ?= $(CURDIR)/build/signoff/kfa_chip/report.json
+CLOCK_MAX_POWER_MW = 11.0
+CLOCK_MAX_SKEW_NS = 0.8
+CLOCK_MAX_INSERTION_NS = 3.2
+
+clock_targets:
+	@mkdir -p $(CHECK_WORK)
+	@$(MAKE) --no-print-directory clock-report > $(CHECK_WORK)/clock_report.log 2>&1 \
+	  || { cat $(CHECK_WORK)/clock_report.log; echo "RESULT clock_targets FAIL clock-report" | tee $(CHECK_WORK)/$@.log; exit 1; }
+	$(PYTHON) -u scripts/clock_targets.py --clock-report $(CLOCK_REPORTS)/clock_slow.rpt --signoff-report $(SIGNOFF_REPORT) \
+	  --max-power-mw $(CLOCK_MAX_POWER_MW) --max-skew-ns $(CLOCK_MAX_SKEW_NS) --max-insertion-ns $(CLOCK_MAX_INSERTION_NS) \
+	  2>&1 | tee $(CHECK_WORK)/$@.log; exit $${PIPESTATUS[0]}
 
 scan_shift:
 	@mkdir -p $(CHECK_WORK)

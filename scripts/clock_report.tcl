@@ -1,11 +1,15 @@
 # Clock tree report
 
+# A stage before routing is judged with the placement estimate of the wires,
+# which CLOCK_SPEF=placement selects.
 foreach name {CLOCK_DB CLOCK_SPEF CLOCK_CORNER CLOCK_REPORT CLOCK_NAMES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "clock-report: $name is not set"
   }
 }
-foreach name {CLOCK_DB CLOCK_SPEF} {
+set estimated [expr {$::env(CLOCK_SPEF) eq "placement"}]
+set checked_files [expr {$estimated ? {CLOCK_DB} : {CLOCK_DB CLOCK_SPEF}}]
+foreach name $checked_files {
   if {![file isfile $::env($name)]} {
     error "clock-report: $name $::env($name) is missing"
   }
@@ -19,7 +23,12 @@ puts "clock-report: corner $corner mode func database $::env(CLOCK_DB)"
 source flow/corner_views.tcl
 read_db $::env(CLOCK_DB)
 puts "clock-report: parasitics $::env(CLOCK_SPEF)"
-read_spef $::env(CLOCK_SPEF)
+if {$estimated} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(CLOCK_SPEF)
+}
 
 # Constrain the func mode with the tree's latency
 read_sdc constraints/func.sdc
@@ -31,14 +40,17 @@ foreach clock_name $clock_names {
 }
 sta::find_timing_cmd 1
 
-# Collect the drivers without parasitics
+# Collect the drivers without extracted parasitics
 # The bond-pad nets of the ports and the outputs of the tree's dummy loads
 # carry no wire. Any other tree driver in this list means the parasitics
 # belong to another database, so the report stops on it.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]} {
+if {$estimated} {
+  set annotation ""
+  set unannotated_count 0
+} elseif {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]} {
   error "clock-report: cannot read the parasitic annotation report"
 }
 set unannotated [dict create]
