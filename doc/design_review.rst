@@ -4,7 +4,10 @@ Oilfish-KFA design review
 
 The plan was reviewed against the requirements before any design work, which
 gave cases R1 to R10. A second review of the specification gave S1 to S5, and
-the ordering models gave M1 to M4. Each case was fixed in the plan or the specification as stated.
+the ordering models gave M1 to M4. For release 1.1 the plan of the core clock
+tree (specification, section Clock tree) was reviewed once against the
+requirements before the first full run, which gave C1 to C5. Each case was
+fixed in the plan or the specification as stated.
 A test named in the last column is a run of the chip testbench
 (``+test=NAME``), a unit bench, the reference model tests (``make pytest``) or
 the ordering models (``make model``).
@@ -153,3 +156,49 @@ the ordering models (``make model``).
        while the link is in reset
      - ``make model`` (a variant without the write-after-read condition fails),
        ``test=resets`` (link reset in each cycle of a receive word crossing)
+   * - C1. Insertion over the 3.2 ns target by the plan's own figures. The
+       deepest path (trunk, unit gate, four unit levels, group gate, a middle
+       and a leaf level) adds up to 3.34 ns with the late derate before any
+       routed wire, and balancing keeps the latest arrival.
+     - serious
+     - Groups of more than 64 registers get a gate copy for each 64, so no
+       group tree has a middle level, and the upper tree levels are sized at
+       11.25 fF per unit of drive. The placement estimate of the deepest
+       register fell from 3.63 to 3.51 ns.
+     - ``clock_targets`` project check on the routed database, run full-5
+   * - C2. The power estimate left out the wire. Eight-register leaves carry
+       about 15 fF of wire each, 17.6 pF over 1,215 leaves, which with the pins
+       and the buffers' internal power gives at least 13.1 mW with every gate
+       open, against the 10.0 mW stated.
+     - serious
+     - The estimate was redone with the wire of every level, which puts the
+       all-open bound near 14 mW, and the plan now states that the target is
+       met only because gates are closed for much of the full-load workload.
+       The gate-level power of the workload at the tree stage decides it.
+     - ``clock_targets`` (sign-off power check at full load), run full-5
+   * - C3. A register on the same leaf as an SRAM clock pin would stay early,
+       because branches that clock an SRAM are not delayed, and would then
+       break the skew target by about 0.9 ns.
+     - serious
+     - None needed in the tree as built. The tree builder puts macro clock
+       pins on nets of their own, apart from the registers (its log lists a
+       macro net and a register net for each unit), and the group trees hold
+       registers only. A register left early would show in the skew figure.
+     - ``clock_targets`` (skew over every register), run full-5
+   * - C4. In scan shift the registers behind the test clock muxes (link and
+       SPI) arrive about 0.9 ns after the balanced core registers at the slow
+       corner, so a chain step from a core register into a link register
+       misses hold by about 0.3 ns at the fast corner.
+     - serious
+     - No change of the tree. The shift mode is not balanced, and its hold is
+       repaired on the tree's database (hold in shift) and in the ECO rounds in
+       shift at both corners, as in release 1.0.
+     - sign-off slack in the shift mode, run full-5
+   * - C5. A delay chain at the input of a gated branch sits ahead of its gate,
+       so it keeps toggling while the gate is closed and costs about 45% of a
+       small group's clock power in idle.
+     - minor
+     - The chain of a gated branch goes after the gate, so it stops with the
+       gate's clock. The gate then sees its clock earlier, which the enable
+       paths absorb.
+     - ``power_ratios`` and the sign-off power check, run full-5

@@ -336,6 +336,19 @@ layout and are part of the hand-off. ``rst_n`` has no effect while
 ``test_mode`` is high.
 
 
+Timing models
+=============
+
+``make handoff`` writes a Liberty timing model of the chip for each corner
+(``kfa_chip_slow.lib``, ``kfa_chip_typ.lib`` and ``kfa_chip_fast.lib``) from
+the final layout, its extracted parasitics and the func constraints, one
+corner a session. The models leave out the board driver that the constraints
+place on each input (a sg13g2_buf_4), so the setup and hold of an input are
+given for an ideal edge at its pad pin, as one value each. Apply your own
+board model to the inputs. The delay and edge of each output are tables over
+the load on the pad pin, so your own load applies there too.
+Both include the clock insertion of the chip's trees.
+
 Sign-off status
 ===============
 
