@@ -750,6 +750,57 @@ the edge. At full load many group gates are closed in most cycles (an
 accumulator row is written once every 24 cycles), so the clock power of the
 workload lies well below that bound.
 
+Figures
+-------
+
+The figures below are from the project's clock report (``make clock-report``)
+on the routed database of run full-6, with extracted parasitics. Insertion
+runs from the clock port, through the board driver that the constraints
+assume, to the clock pins of the registers. Skew is the spread of the register
+arrivals, with the SRAM clock pins left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 14 12 14
+
+   * - Clock
+     - Insertion slow, min / mean / max (ns)
+     - Insertion fast, min / mean / max (ns)
+     - Skew slow / fast (ns)
+     - Levels
+     - Registers
+   * - ``core_clk``
+     - 2.440 / 2.835 / 3.194
+     - 1.091 / 1.217 / 1.348
+     - 0.754 / 0.257
+     - 10 to 16
+     - 9,716
+   * - ``link_rx_clk``
+     - 2.086 / 2.259 / 3.012
+     - 0.863 / 0.926 / 1.235
+     - 0.927 / 0.372
+     - 8 to 10
+     - 309
+   * - ``spi_sclk``
+     - 1.495 / 1.922 / 2.316
+     - 0.592 / 0.773 / 0.938
+     - 0.821 / 0.346
+     - 4 to 5
+     - 66
+
+The eleven SRAM clock pins of ``core_clk`` are reached at 1.94 to 2.19 ns at
+the slow corner, about 0.7 ns before the mean register (2.84 ns), because
+their branches are left out of the balancing. The earlier clock gives the macros' input hold
+of 0.85 ns at the slow corner most of its margin, and the bank-port registers
+that take the read data still see the 6.4 ns read within the period.
+
+The tree of ``core_clk`` has 2,247 buffers on its register paths (136
+sg13g2_buf_16, 205 buf_8, 604 buf_4 and 1,302 buf_2), 67 delay cells
+(60 sg13g2_dlygate4sd1_1 and 7 sg13g2_dlygate4sd3_1) and 304 gates, and no
+dummy load. The balancing was done with the placement estimate, so the spread
+grew from 0.26 ns at the tree stage to 0.75 ns with extracted wires, and the
+clock round of the ECO added 36 buffers in front of distant register pins.
+
 MBIST
 =====
 

@@ -14,12 +14,7 @@ ECO_DELAY_CELL_NS_slow = 0.5
 ECO_DELAY_CELL_NS_fast = 0.25
 
 # Timing ECO on the routed database, one corner and mode a round
-# The last two rounds repair what the hold and clock rounds leave at the
-# slow corner. With the balanced clock tree the group gates see their clock
-# before the registers that drive their enables, and the hold buffers of the
-# fast rounds put two of those enables 0.1 ns over setup.
-ECO_ROUNDS = slow:func:setup_hold fast:func:hold fast:shift:hold slow:shift:hold slow:func:clock fast:func:hold fast:shift:hold \
-             slow:func:setup_hold fast:func:hold
+ECO_ROUNDS = slow:func:setup_hold fast:func:hold fast:shift:hold slow:shift:hold slow:func:clock fast:func:hold fast:shift:hold
 
 # A stage is kept only while the content of its inputs, the thread count and
 # the tools are those that built it. File dates are not used, because a new
