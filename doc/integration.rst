@@ -5,7 +5,7 @@ Oilfish-KFA integration notes
 These notes are for placing Oilfish-KFA on a navigation module board and for
 testing it in production. The pins and their timing are specified in
 *Oilfish-KFA interface*, and the pad order in *Oilfish-KFA pinout*. The
-figures come from run full-4 (``runs/full_4.rst``) unless a row says otherwise.
+figures come from run full-5 (``runs/full_5.rst``) unless a row says otherwise.
 
 
 Supplies and pads
@@ -80,36 +80,37 @@ lanes with both links streaming, partial load is one filter epoch in each
      - Partial load
      - Idle
    * - Standard cells
-     - 56.8
-     - 17.9 (31.5%)
-     - 5.5 (9.6%)
+     - 41.0
+     - 12.1 (29.4%)
+     - 3.7 (9.0%)
    * - of which clock network
-     - 25.9
-     - 10.7
-     - 4.2
+     - 10.5
+     - 5.0
+     - 2.4
    * - of which the two FMA lanes
-     - 24.3
-     - 4.5
+     - 24.0
+     - 4.4
      - 0.0
    * - SRAMs
      - 1.4
      - 0.1
      - 0.0
    * - Pads, at 10 pF on every output
-     - 18.3
+     - 18.2
      - 9.2
      - 8.0
    * - Chip
-     - 76.5
-     - 27.2
-     - 13.5
+     - 60.7
+     - 21.3
+     - 11.7
 
 The split by unit and group of each workload is in the hand-off reports
 (``reports/power_*.rpt`` of ``make handoff``). The sign-off command's own power
-check, which times its own window of the full-load run, gives 66.1 mW for the
-chip, of which 47.2 mW in standard cells.
+check, which times its own window of the full-load run, gives 52.9 mW for the
+chip, of which 34.0 mW in standard cells.
 
-Plan the core supply for 73 mW, which is 1.25 times full load. The
+Plan the core supply for 53 mW, which is 1.25 times the full-load power of the
+standard cells and SRAMs. The
 static drop inside the chip at that power is in the table of section IR drop.
 The I/O supply carries the pads' own power, which depends on the board load and
 the link traffic, and which the table counts at 10 pF on every output.
@@ -128,25 +129,25 @@ IR drop
      - VSS drop
      - Worst SRAM supply pin
    * - Full load
-     - 58.2
-     - 3.2 mV (0.27%)
-     - 3.6 mV (0.30%)
-     - 2.9 mV (VSS, bank 6)
+     - 42.5
+     - 2.5 mV (0.21%)
+     - 2.7 mV (0.23%)
+     - 2.1 mV (VSS, bank 6)
    * - Partial load
-     - 18.0
-     - 1.1 mV (0.10%)
-     - 1.3 mV (0.11%)
-     - 0.9 mV (VSS, bank 6)
+     - 12.1
+     - 1.0 mV (0.08%)
+     - 1.0 mV (0.09%)
+     - 0.6 mV (VSS, bank 6)
    * - Idle
-     - 5.5
+     - 3.7
      - 0.6 mV (0.05%)
      - 0.6 mV (0.05%)
-     - 0.3 mV (VSS, bank 6)
+     - 0.2 mV (VSS, bank 6)
    * - 1.25 times full load
-     - 72.8
-     - 4.0 mV (0.34%)
-     - 4.5 mV (0.38%)
-     - 3.6 mV (VSS, bank 6)
+     - 53.1
+     - 3.1 mV (0.26%)
+     - 3.4 mV (0.28%)
+     - 2.6 mV (VSS, bank 6)
 
 .. image:: images/ir_drop_full_load.png
    :alt: Static drop on VDD and VSS at 1.25 times full load
@@ -203,20 +204,20 @@ not add it to the board budget.
      - Insertion, fast corner (ns)
    * - ``core_clk``
      - 9,716 and 11 SRAMs
-     - 2.16 to 4.32
-     - 0.94 to 1.82
+     - 2.75 to 3.49
+     - 1.21 to 1.46
    * - ``link_rx_clk``
      - 309 and 2 SRAM ports
-     - 2.43 to 3.43
-     - 1.03 to 1.47
+     - 2.09 to 3.01
+     - 0.86 to 1.23
    * - ``spi_sclk``
      - 66
-     - 1.52 to 2.33
-     - 0.63 to 0.96
+     - 1.49 to 2.30
+     - 0.59 to 0.93
 
-The forwarded ``link_tx_clk`` leaves its pad 5.67 ns (rising) and 6.17 ns
-(falling) after the ``link_rx_clk`` edge at the slow corner, and 2.47 ns and
-2.39 ns at the fast corner. The transmit data are launched from the same tree,
+The forwarded ``link_tx_clk`` leaves its pad 5.77 ns (rising) and 6.25 ns
+(falling) after the ``link_rx_clk`` edge at the slow corner, and 2.50 ns and
+2.42 ns at the fast corner. The transmit data are launched from the same tree,
 and the output timing of *Oilfish-KFA interface* is met with these figures.
 
 
@@ -352,11 +353,15 @@ Both include the clock insertion of the chip's trees.
 Sign-off status
 ===============
 
-The layout of run full-4 is the one to integrate. It was rebuilt from the
-repository in one ``make signoff`` and gives SIGNOFF PASS with nothing open.
-Its figures are those of the sign-off command and the project checks on the
-final netlist, the extracted parasitics and the sealed GDS, as listed in the
-README. Timing uses the kit's SRAM Liberty views at the slow, typical and fast
-corners, and RTL simulation uses the kit's behavioural SRAM models. Power is
-taken at the typical corner from the activity of each workload on the final
-netlist without cell delays, so glitch power is left out.
+The layout of run full-5 is the one to integrate (release 1.1). It was rebuilt
+from the repository in one ``make signoff`` and gives SIGNOFF PASS from the
+sign-off command, with two of the project's own targets open: the insertion
+delay of ``core_clk`` (3.485 ns against 3.2 ns at the slow corner) and the
+utilization (48.8% against 53% in the outline frozen with the RTL). Neither
+changes the port timing above. Its figures are those of the sign-off command
+and the project checks on the final netlist, the extracted parasitics and the
+sealed GDS, as listed in the README. Timing uses the kit's SRAM Liberty views
+at the slow, typical and fast corners, and RTL simulation uses the kit's
+behavioural SRAM models. Power is taken at the typical corner from the
+activity of each workload on the final netlist without cell delays, so glitch
+power is left out.

@@ -82,6 +82,15 @@ Checks
      - at least 90% of flops gated; the rest are listed by clock root and
        module
      - 5 s
+   * - ``clock_targets``
+     - Runs ``make clock-report`` on the final database (both corners, with
+       parasitics extracted afresh) and reads the summary of ``core_clk`` at
+       the slow corner, and the clock network power of the full-load workload
+       from the sign-off run's ``report.json``.
+     - skew (spread of register arrivals, SRAM clock pins left out) at most
+       0.8 ns, latest register at most 3.2 ns, clock power at most 11.0 mW;
+       a missing or unread report fails
+     - 6 min
    * - ``utilization``
      - Standard cells (fill, decap and tap left out) plus macros over the
        core area, which lies inside the core ring.

@@ -754,7 +754,7 @@ Figures
 -------
 
 The figures below are from the project's clock report (``make clock-report``)
-on the routed database of run full-6, with extracted parasitics. Insertion
+on the routed database of run full-5, with extracted parasitics. Insertion
 runs from the clock port, through the board driver that the constraints
 assume, to the clock pins of the registers. Skew is the spread of the register
 arrivals, with the SRAM clock pins left out.
@@ -770,36 +770,51 @@ arrivals, with the SRAM clock pins left out.
      - Levels
      - Registers
    * - ``core_clk``
-     - 2.440 / 2.835 / 3.194
-     - 1.091 / 1.217 / 1.348
-     - 0.754 / 0.257
-     - 10 to 16
+     - 2.750 / 3.142 / 3.485
+     - 1.208 / 1.321 / 1.457
+     - 0.735 / 0.249
+     - 11 to 17
      - 9,716
    * - ``link_rx_clk``
-     - 2.086 / 2.259 / 3.012
-     - 0.863 / 0.926 / 1.235
-     - 0.927 / 0.372
+     - 2.085 / 2.280 / 3.009
+     - 0.862 / 0.931 / 1.234
+     - 0.924 / 0.372
      - 8 to 10
      - 309
    * - ``spi_sclk``
-     - 1.495 / 1.922 / 2.316
-     - 0.592 / 0.773 / 0.938
-     - 0.821 / 0.346
+     - 1.491 / 1.914 / 2.302
+     - 0.590 / 0.769 / 0.933
+     - 0.811 / 0.343
      - 4 to 5
      - 66
 
-The eleven SRAM clock pins of ``core_clk`` are reached at 1.94 to 2.19 ns at
-the slow corner, about 0.7 ns before the mean register (2.84 ns), because
-their branches are left out of the balancing. The earlier clock gives the macros' input hold
-of 0.85 ns at the slow corner most of its margin, and the bank-port registers
-that take the read data still see the 6.4 ns read within the period.
+The insertion of ``core_clk`` misses its target of 3.2 ns by 0.29 ns, and the
+miss is listed open. The tree was balanced with the placement estimate of the
+wires. Extraction after routing made the wide branches faster than the estimate,
+so the spread grew from 0.24 ns at the tree stage to 0.63 ns after routing, and
+the clock round of the ECO put a sg13g2_buf_8 in front of distant register
+pins on 39 leaves, 0.17 ns more on the latest register
+(``u_core.u_xbar.u_bank_port[2].access_read``). Run full-6 (``runs/full_6.rst``)
+took the tree builder's root buffer out behind each driver of the plan and
+reached 3.194 ns, but missed setup at a group-gate enable.
 
-The tree of ``core_clk`` has 2,247 buffers on its register paths (136
-sg13g2_buf_16, 205 buf_8, 604 buf_4 and 1,302 buf_2), 67 delay cells
-(60 sg13g2_dlygate4sd1_1 and 7 sg13g2_dlygate4sd3_1) and 304 gates, and no
-dummy load. The balancing was done with the placement estimate, so the spread
-grew from 0.26 ns at the tree stage to 0.75 ns with extracted wires, and the
-clock round of the ECO added 36 buffers in front of distant register pins.
+The eleven SRAM clock pins of ``core_clk`` are reached at 2.14 to 2.44 ns at
+the slow corner, about 0.8 ns before the mean register (3.14 ns), because their
+branches are left out of the balancing. The earlier clock gives the macros'
+input hold of 0.85 ns at the slow corner most of its margin, and the bank-port
+registers that take the read data still see the 6.4 ns read within the period.
+
+The tree of ``core_clk`` has 2,282 buffers on its register paths (121
+sg13g2_buf_16, 197 buf_8, 596 buf_4 and 1,368 buf_2), 68 delay cells (56
+sg13g2_dlygate4sd1_1 and 12 sg13g2_dlygate4sd3_1) and 304 gates, and no dummy
+load. The database counts the kit's clock gate as a sequential cell, so in this
+release a buffer that drives only gates is sized by the leaf rule.
+
+At full load the clock network takes 9.15 mW of the 34.0 mW of standard-cell
+power in the sign-off command's power check (22.0 of 47.2 mW in release 1.0),
+and 10.5 mW of 41.0 mW in the project's power report of the workload's own
+window. In idle the unit gates are closed and most of the remaining clock power
+is in the trunk, the root tree and the ungated branches.
 
 MBIST
 =====

@@ -95,3 +95,32 @@ beside this file.
        latch-up and three other decks, one deck not finished
      - 1.292 (69,671 cells), 52.3%
      - ``full_4.rst``, ``release_1_0.rst``
+   * - tree-0 to tree-9
+     - clock tree stage only, on the placed database of commit 79f4902
+     - tree-8: +0.46 / +0.46 / +7.78 (tree parasitics)
+     - 0
+     - tree-8: +0.03 (fast), -2.67 in shift before its repair
+     - not routed
+     - not run
+     - not measured
+     - ``tree_1_1.rst``
+   * - full-5
+     - signed off (SIGNOFF PASS) from one ``make signoff`` on an empty build
+       folder, sealed and filled GDS; ``clock_targets`` (insertion) and
+       ``utilization`` fail; release 1.1
+     - +0.147 / +0.147 / +7.078
+     - 0
+     - +0.021 (fast)
+     - none
+     - none (591 rules and density)
+     - 1.147 (67,306 cells), 48.8%
+     - ``full_5.rst``, ``release_1_1.rst``
+   * - full-6
+     - sealed and filled GDS, SIGNOFF FAIL (setup at a group-gate enable)
+     - -0.160 / -0.160 / +6.879
+     - -0.160
+     - +0.019 (fast)
+     - none
+     - none (591 rules and density)
+     - 1.148 (67,292 cells)
+     - ``full_6.rst``
