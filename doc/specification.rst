@@ -658,11 +658,25 @@ Structure
        edge), so the trunk has four buffers 470 um apart. A buf_16 drives
        500 um (73 fF) and the next buffer (17 fF) with an edge of about 60 ps.
    * - Root
-     - The last trunk net drives two sg13g2_buf_16 beside it. The unit driver
-       drives the clock pins of the seven unit gates, which stand side by side
-       at the centre. The root driver drives every other load of the pad: the
-       ungated registers, the group gates of ungated logic, and the core
-       inputs of the two test clock muxes.
+     - The last trunk net drives three sg13g2_buf_16 beside it. The unit
+       driver drives the clock pins of the seven unit gates, which stand side
+       by side at the centre. The ungated driver drives the tree of the
+       registers behind no gate (below). The root driver drives every other
+       load of the pad: the SRAM clock pins, the group gates of ungated logic,
+       and the core inputs of the two test clock muxes.
+   * - Ungated tree
+     - The registers behind no gate (about 190: synchronizers, enable flops,
+       FIFO compares) lie in small groups across the whole core. Up to
+       release 1.3's first run they hung on the root net, and the tree
+       builder spread them over the 32 leaves of its H-tree by count, so that
+       leaves stood 500 to 1,370 um from some of their registers (run
+       full-9), and the latest register of ``core_clk`` sat behind one. They
+       now get a tree of their own, built as a group tree: registers within
+       200 um of each other form a place, each place is cut into leaves of at
+       most 8 registers within 100 um (half perimeter), and upper levels of at
+       most 8 buffers follow, each buffer at the centre of what it drives.
+       The tree builder does not touch it, and the balancing step delays its
+       early branches with the others.
    * - Unit gates
      - Each unit gate (sg13g2_slgcp_1, with the drive of the smallest buffer)
        drives one buffer beside it, and that buffer drives the unit's net,

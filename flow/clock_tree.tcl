@@ -308,6 +308,63 @@ foreach iterm $pad_loads {
 set ::clock_root_net $root_net
 puts "clock: trunk of $index buffers from the pad to the centre, $unit_count unit gates on [$unit_net getName], [expr {[llength $pad_loads] - $unit_count}] loads on [$root_net getName]"
 
+# Build the tree of the ungated registers
+# About 190 registers take the core clock behind no gate: synchronizers of
+# the link FIFOs and the reset, and a few configuration and status registers.
+# They lie in small groups across the whole core. The tree builder spread them
+# over the 32 leaves of its H-tree by count, so in run full-9 leaves stood
+# 500 to 1,370 um from some of their registers, and the latest register of
+# the core clock sat behind such a leaf. They get a tree of their own here,
+# as below a register-group gate: leaves of at most eight registers within
+# 100 um (half perimeter) of each other, and upper levels of at most eight
+# buffers, each buffer at the centre of what it drives. A driver of its own at
+# the end of the trunk drives the top of it. Its nets are not listed for the
+# tree builder, which keeps them as built, and the balancing step after the
+# tree delays its early branches as it does those of the gated trees. The
+# SRAM clock pins stay on the root net.
+set ungated {}
+foreach iterm [::input_iterms $root_net] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [::is_clock_gate $inst]} {
+    continue
+  }
+  lappend ungated [list {*}[$inst getLocation] $iterm]
+}
+set ungated_count [llength $ungated]
+set ungated_buffers 0
+if {$ungated_count} {
+  set sinks {}
+  foreach place [::load_groups [lmap sink $ungated {lindex $sink 2}] [expr {200 * $dbu}]] {
+    set place_sinks [lmap iterm $place {list {*}[[$iterm getInst] getLocation] $iterm}]
+    foreach cluster [::cluster_sinks_within $place_sinks 8 [expr {100 * $dbu}]] {
+      lappend sinks [::tree_buffer $block clock_group_ungated_0_[llength $sinks] $cluster]
+      incr ungated_buffers
+    }
+  }
+  set level 1
+  while {[llength $sinks] > 8} {
+    set upper {}
+    foreach cluster [::cluster_sinks $sinks 8] {
+      lappend upper [::tree_buffer $block clock_group_ungated_${level}_[llength $upper] $cluster]
+      incr ungated_buffers
+    }
+    set sinks $upper
+    incr level
+  }
+  set ungated_net [odb::dbNet_create $block clock_ungated_net]
+  $ungated_net setSigType CLOCK
+  set ungated_driver [odb::dbInst_create $block $trunk_master clock_ungated_driver]
+  $ungated_driver setLocation [expr {$centre_x + 12000}] [expr {$centre_y - 3780}]
+  $ungated_driver setPlacementStatus PLACED
+  [$ungated_driver findITerm A] connect $input_net
+  [$ungated_driver findITerm X] connect $ungated_net
+  foreach sink $sinks {
+    [lindex $sink 2] connect $ungated_net
+  }
+}
+puts "clock: $ungated_count ungated registers on a tree of $ungated_buffers buffers, [llength [::input_iterms $root_net]] loads left on [$root_net getName]"
+
 # List the nets that the tree builder buffers
 # With an explicit list the trunk is kept as built. Every net behind a clock
 # gate or clock mux must be on the list, or it gets no tree. The nets between

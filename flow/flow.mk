@@ -53,7 +53,8 @@ cts: place
 # Hold repair in scan shift, on the tree's database
 shift-hold: $(FLOW_RESULTS)/4_2_shift_hold.odb
 
-$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb constraints/shift.sdc constraints/common.tcl flow/shift_hold.tcl
+$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb constraints/shift.sdc constraints/common.tcl flow/shift_hold.tcl \
+  flow/spare_reach.tcl flow/spare_mix.tcl flow/clusters.tcl
 	cd $(FLOW_WORK) && RESULTS_DIR=$(FLOW_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  KFA_SHIFT_SDC_FILE=$(CURDIR)/constraints/shift.sdc HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) \
 	  DONT_USE_CELLS="sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*" \

@@ -33,6 +33,12 @@ report_worst_slack -min
 # Repair hold, leaving the clock nets alone
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
+
+# Give the cells that repair and the tree added out of reach a spare cluster
+source [file join [file dirname [info script]] spare_reach.tcl]
+if {$::spare_reach_added} {
+  detailed_placement
+}
 global_connect
 check_placement
 estimate_parasitics -placement

@@ -7,10 +7,7 @@
 # and the tie step that follows shares those cells. Outputs stay unconnected.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set row_height [ord::microns_to_dbu 3.78]
-
-set floor_mix {inv_2 2 nand2_2 2 nor2_2 2 a21oi_1 1 o21ai_1 1 mux2_2 1 xor2_1 1 buf_4 1 dfrbp_1 1}
-set control_mix [concat $floor_mix {nand3_1 1 nor3_1 1 a22oi_1 1 dfrbp_1 3}]
+source [file join [file dirname [info script]] spare_mix.tcl]
 set control_units {
   u_core.u_scoreboard u_core.u_desc_fetch u_core.u_pass_seq u_core.u_link_rx u_core.u_link_tx
   {u_core.u_spi u_core.u_regs} u_core.u_mbist
@@ -33,6 +30,8 @@ foreach inst [$block getInsts] {
   lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
 }
 puts "spare: [llength $cells] placed core cells"
+set core [$block getCoreArea]
+
 
 proc ::spare_nearest {cells x y} {
   set best ""
@@ -47,15 +46,50 @@ proc ::spare_nearest {cells x y} {
   return [list $best $best_distance]
 }
 
+# Put a control cluster at the centre of each control unit's registers
+# A control cluster holds the floor mix too, so the floor below counts it.
+set control_sites {}
+foreach unit $control_units {
+  set unit_cells {}
+  foreach cell $cells {
+    foreach prefix $unit {
+      if {[string first "$prefix." [lindex $cell 2]] == 0} {
+        lappend unit_cells $cell
+        break
+      }
+    }
+  }
+  if {![llength $unit_cells]} {
+    error "spare: no placed cell of $unit"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach cell $unit_cells {
+    set sum_x [expr {$sum_x + [lindex $cell 0]}]
+    set sum_y [expr {$sum_y + [lindex $cell 1]}]
+  }
+  set centre_x [expr {round($sum_x / [llength $unit_cells])}]
+  set centre_y [expr {round($sum_y / [llength $unit_cells])}]
+  lassign [::spare_nearest $unit_cells $centre_x $centre_y] cell distance
+  lappend control_sites [list [lindex $cell 0] [lindex $cell 1] control]
+  puts [format "spare: control cluster of %s at %.1f %.1f um, %d cells" [lindex $unit 0] \
+    [ord::dbu_to_microns [lindex $cell 0]] [ord::dbu_to_microns [lindex $cell 1]] [llength $unit_cells]]
+}
+
 # Place the floor on a checkerboard lattice
 # Points of a square lattice at the pitch, with every other point left out,
 # reach the whole plane within the pitch (Manhattan). A point keeps a cluster
 # only if some cell lies within its reach, and the cluster sits on that cell.
 # Cells that no point reaches, beside the macros, get clusters of their own,
-# each on the uncovered cell that reaches most of the others. The lattice is
-# tried at nine offsets and the one that needs the fewest clusters is kept.
-proc ::spare_floor {cells core pitch reach offset_x offset_y} {
-  set sites {}
+# each on the uncovered cell that reaches most of the others. The control
+# clusters count, since they hold the floor mix. The lattice is tried at
+# eighteen offsets, in thirds of the pitch over two pitches across (one
+# pitch across gives the other half of the squares) and one upright, and the
+# one that needs the fewest clusters is kept. Cells that later steps add
+# where no cluster reaches get clusters of their own after the tree
+# (flow/spare_reach.tcl).
+proc ::spare_floor {cells fixed core pitch reach offset_x offset_y} {
+  set sites $fixed
   set column 0
   for {set x [expr {[$core xMin] + $offset_x}]} {$x <= [$core xMax] + $pitch} {incr x $pitch} {
     set row 0
@@ -70,7 +104,7 @@ proc ::spare_floor {cells core pitch reach offset_x offset_y} {
     }
     incr column
   }
-  set lattice [llength $sites]
+  set lattice [expr {[llength $sites] - [llength $fixed]}]
 
   set uncovered {}
   foreach cell $cells {
@@ -102,16 +136,63 @@ proc ::spare_floor {cells core pitch reach offset_x offset_y} {
       expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y) > $reach ? $cell : [continue]}
     }]
   }
-  return [list $sites $lattice]
+
+  # Drop the clusters that others have made redundant
+  # A lattice cluster whose cells all lie within the reach of
+  # other clusters, often of one added beside a macro, is removed, the one
+  # with the fewest first.
+  set reached [dict create]
+  set count [lrepeat [llength $cells] 0]
+  for {set site 0} {$site < [llength $sites]} {incr site} {
+    dict set reached $site {}
+  }
+  set index 0
+  foreach cell $cells {
+    for {set site 0} {$site < [llength $sites]} {incr site} {
+      lassign [lindex $sites $site] x y
+      if {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y) <= $reach} {
+        dict lappend reached $site $index
+        lset count $index [expr {[lindex $count $index] + 1}]
+      }
+    }
+    incr index
+  }
+  set order [lsort -integer -index 1 [lmap site [dict keys $reached] {
+    expr {$site < [llength $fixed] ? [continue] : [list $site [llength [dict get $reached $site]]]}
+  }]]
+  set dropped {}
+  foreach entry $order {
+    set site [lindex $entry 0]
+    set needed 0
+    foreach index [dict get $reached $site] {
+      if {[lindex $count $index] < 2} {
+        set needed 1
+        break
+      }
+    }
+    if {!$needed} {
+      foreach index [dict get $reached $site] {
+        lset count $index [expr {[lindex $count $index] - 1}]
+      }
+      lappend dropped $site
+    }
+  }
+  set kept {}
+  for {set site 0} {$site < [llength $sites]} {incr site} {
+    if {$site >= [llength $fixed] && $site ni $dropped} {
+      lappend kept [lindex $sites $site]
+    }
+  }
+  return [list $kept $lattice [llength $dropped]]
 }
 
-set core [$block getCoreArea]
 set best_sites ""
-foreach offset_x [list 0 [expr {$pitch / 3}] [expr {2 * $pitch / 3}]] {
+foreach offset_x [list 0 [expr {$pitch / 3}] [expr {2 * $pitch / 3}] $pitch [expr {4 * $pitch / 3}] [expr {5 * $pitch / 3}]] {
   foreach offset_y [list 0 [expr {$pitch / 3}] [expr {2 * $pitch / 3}]] {
-    lassign [::spare_floor $cells $core $pitch $reach $offset_x $offset_y] sites lattice
-    puts [format "spare: lattice offset %.0f %.0f um, %d clusters on the lattice, %d added" \
-      [ord::dbu_to_microns $offset_x] [ord::dbu_to_microns $offset_y] $lattice [expr {[llength $sites] - $lattice}]]
+    lassign [::spare_floor $cells $control_sites $core $pitch $reach $offset_x $offset_y] sites lattice dropped
+    puts [format "spare: lattice offset %.0f %.0f um, %d clusters on the lattice, %d added, %d dropped" \
+      [ord::dbu_to_microns $offset_x] [ord::dbu_to_microns $offset_y] $lattice \
+      [expr {[llength $sites] + $dropped - $lattice}] $dropped]
     if {$best_sites eq "" || [llength $sites] < [llength $best_sites]} {
       set best_sites $sites
     }
@@ -119,38 +200,12 @@ foreach offset_x [list 0 [expr {$pitch / 3}] [expr {2 * $pitch / 3}]] {
 }
 set sites $best_sites
 puts "spare: [llength $sites] floor clusters"
-
-# Put a control cluster at the centre of each control unit's registers
-foreach unit $control_units {
-  set unit_cells {}
-  foreach cell $cells {
-    foreach prefix $unit {
-      if {[string first "$prefix." [lindex $cell 2]] == 0} {
-        lappend unit_cells $cell
-        break
-      }
-    }
-  }
-  if {![llength $unit_cells]} {
-    error "spare: no placed cell of $unit"
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach cell $unit_cells {
-    set sum_x [expr {$sum_x + [lindex $cell 0]}]
-    set sum_y [expr {$sum_y + [lindex $cell 1]}]
-  }
-  set centre_x [expr {round($sum_x / [llength $unit_cells])}]
-  set centre_y [expr {round($sum_y / [llength $unit_cells])}]
-  lassign [::spare_nearest $unit_cells $centre_x $centre_y] cell distance
-  lappend sites [list [lindex $cell 0] [lindex $cell 1] control]
-  puts [format "spare: control cluster of %s at %.1f %.1f um, %d cells" [lindex $unit 0] \
-    [ord::dbu_to_microns [lindex $cell 0]] [ord::dbu_to_microns [lindex $cell 1]] [llength $unit_cells]]
-}
+set sites [concat $sites $control_sites]
 
 # Create the clusters
 # Each cluster is laid out in two rows around its site and legalised with the
-# rest by the detailed placer.
+# rest by the detailed placer. Every input gets a tie cell of its own here,
+# which the tie step then shares.
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set tie_master [$db findMaster sg13g2_tielo]
@@ -160,63 +215,21 @@ set spare_area 0.0
 set spare_count 0
 foreach site $sites {
   lassign $site site_x site_y kind
-  set mix [expr {$kind eq "control" ? $control_mix : $floor_mix}]
-  set name [format "spare_%02d" $index]
-
-  # Create the cells of the mix
-  set members {}
-  set counts [dict create]
-  foreach {cell count} $mix {
-    for {set copy 0} {$copy < $count} {incr copy} {
-      set number [expr {[dict exists $counts $cell] ? [dict get $counts $cell] : 0}]
-      dict set counts $cell [expr {$number + 1}]
-      set inst [odb::dbInst_create $block [$db findMaster sg13g2_$cell] ${name}_${cell}_$number]
-      lappend members $inst
-    }
-  }
-
-  # Lay them out in two rows
-  set width 0
-  foreach inst $members {
-    incr width [[$inst getMaster] getWidth]
-  }
-  set x [expr {$site_x - $width / 4}]
-  set y $site_y
-  set row_width 0
-  foreach inst $members {
-    if {$row_width > $width / 2 && $y == $site_y} {
-      set x [expr {$site_x - $width / 4}]
-      set y [expr {$site_y + $row_height}]
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set step [[$inst getMaster] getWidth]
-    incr x $step
-    incr row_width $step
-    set spare_area [expr {$spare_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * 3.78}]
-    incr spare_count
-  }
-
-  # Tie every input low and connect the supplies
-  foreach inst $members {
-    [$inst findITerm VDD] connect $vdd
-    [$inst findITerm VSS] connect $vss
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set tie [odb::dbInst_create $block $tie_master tie_spare_$tie_index]
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      $tie setLocation $pin_x $y
-      $tie setPlacementStatus PLACED
-      [$tie findITerm VDD] connect $vdd
-      [$tie findITerm VSS] connect $vss
-      set net [odb::dbNet_create $block tie_spare_net_$tie_index]
-      [$tie findITerm L_LO] connect $net
-      $iterm connect $net
-      incr tie_index
-    }
+  set mix [expr {$kind eq "control" ? $::spare_control_mix : $::spare_floor_mix}]
+  set members [::spare_create $block [format "spare_%02d" $index] $site_x $site_y $mix]
+  set spare_area [expr {$spare_area + [::spare_area $members]}]
+  incr spare_count [llength $members]
+  foreach iterm [::spare_inputs $members] {
+    set tie [odb::dbInst_create $block $tie_master tie_spare_$tie_index]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $tie setLocation $pin_x $site_y
+    $tie setPlacementStatus PLACED
+    [$tie findITerm VDD] connect $vdd
+    [$tie findITerm VSS] connect $vss
+    set net [odb::dbNet_create $block tie_spare_net_$tie_index]
+    [$tie findITerm L_LO] connect $net
+    $iterm connect $net
+    incr tie_index
   }
   incr index
 }

@@ -23,10 +23,10 @@ STAGES = [
     ("floorplan", ["flow/make_tracks.tcl", "flow/pad_ring.tcl", "flow/port_pins.tcl",
                    "doc/pinout.csv", "flow/scan_replace.tcl", "flow/macro_place.tcl",
                    "flow/pdn.tcl", "flow/pad_feeds.tcl"], ["2_*"]),
-    ("place", ["flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/spare_cells.tcl", "flow/tie_share.tcl",
-               "flow/clusters.tcl"], ["3_*", "scan_chains.txt"]),
+    ("place", ["flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/spare_cells.tcl", "flow/spare_mix.tcl",
+               "flow/tie_share.tcl", "flow/clusters.tcl"], ["3_*", "scan_chains.txt"]),
     ("cts", ["flow/clock_wires.tcl", "flow/clock_tree.tcl", "flow/clock_balance.tcl", "flow/post_cts.tcl", "flow/shift_hold.tcl",
-             "constraints/shift.sdc", "setting cts"], ["4_*"]),
+             "flow/spare_reach.tcl", "constraints/shift.sdc", "setting cts"], ["4_*"]),
     ("grt", ["flow/fastroute.tcl", "flow/antenna_guard.tcl"], ["5_1_*", "route.guide"]),
     ("route", ["flow/decap.tcl"], ["5_2_*", "5_3_*", "5_route.sdc"]),
 ]

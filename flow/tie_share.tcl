@@ -6,12 +6,35 @@
 # pins are cut into clusters of at most eight that lie together, the fanout
 # limit of the kit's Liberty, and each cluster is cut again until its pins lie
 # within 80 um (half perimeter). That keeps each tie net within 100 um after
-# the later legalisations. The tie cell nearest each cluster's centre drives
-# the whole cluster from that centre, and the others are removed. The
-# detailed placer legalises the moved cells.
+# the later legalisations. Pins at a macro, or within 20 um of its halo, are
+# cut to 60 um, because a cluster centre there may fall in the halo, and the
+# legaliser then moves the tie cell out of it, up to about 30 um from the pins
+# (run full-9: 106.9 um from an 80 um cluster at the transmit FIFO). The tie
+# cell nearest each cluster's centre drives the whole cluster from that
+# centre, and the others are removed. The detailed placer legalises the
+# moved cells.
 source [file join [file dirname [info script]] clusters.tcl]
 set block [ord::get_db_block]
 set tie_span [ord::microns_to_dbu 80]
+set tie_span_macro [ord::microns_to_dbu 60]
+set macro_margin [ord::microns_to_dbu [expr {[lindex $::env(MACRO_PLACE_HALO) 0] + 20}]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $macro_margin}] [expr {[$box yMin] - $macro_margin}] \
+      [expr {[$box xMax] + $macro_margin}] [expr {[$box yMax] + $macro_margin}]]
+  }
+}
+proc ::near_macro {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 
 foreach {tie_master tie_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 
@@ -44,7 +67,24 @@ foreach {tie_master tie_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set kept [dict create]
   set spans {}
   set index 0
-  foreach cluster [::cluster_sinks_within $sinks 8 $tie_span] {
+  set near_sinks {}
+  set far_sinks {}
+  foreach sink $sinks {
+    if {[::near_macro $macro_boxes [lindex $sink 0] [lindex $sink 1]]} {
+      lappend near_sinks $sink
+    } else {
+      lappend far_sinks $sink
+    }
+  }
+  set clusters {}
+  if {[llength $near_sinks]} {
+    set clusters [::cluster_sinks_within $near_sinks 8 $tie_span_macro]
+  }
+  if {[llength $far_sinks]} {
+    set clusters [concat $clusters [::cluster_sinks_within $far_sinks 8 $tie_span]]
+  }
+  puts [format "tie: %d pins of %s at a macro, cut to 60 um" [llength $near_sinks] $tie_master]
+  foreach cluster $clusters {
     set xs [lmap sink $cluster {lindex $sink 0}]
     set ys [lmap sink $cluster {lindex $sink 1}]
     set centre_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]

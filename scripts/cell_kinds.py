@@ -21,7 +21,7 @@ KINDS = [
     ("fill", lambda master, name: master.startswith("sg13g2_fill")),
     ("tie", lambda master, name: master in ("sg13g2_tiehi", "sg13g2_tielo")),
     ("antenna diode", lambda master, name: master.startswith("sg13g2_antenna")),
-    ("clock tree", lambda master, name: re.match(r"(clkbuf_|clknet_|clkload|clock_trunk|clock_unit_driver|clock_root_driver|"
+    ("clock tree", lambda master, name: re.match(r"(clkbuf_|clknet_|clkload|clock_trunk|clock_unit_driver|clock_root_driver|clock_ungated_driver|"
                                                   r"clock_gate_driver|clock_group_|clock_balance|eco_clock_split)", name) is not None),
     ("clock gate", lambda master, name: re.match(r"sg13g2_s?lgcp", master) is not None),
     ("hold delay", lambda master, name: re.match(r"(hold|eco_\w+_hold_)", name) is not None),
