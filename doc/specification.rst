@@ -1107,36 +1107,48 @@ more flops.
 
 A fix must find a spare of each kind within 200 um (Manhattan) of every cell
 that it changes, which is about 0.2 ns of extra wire at the slow corner. The
-floor clusters are placed after global placement by ``flow/spare_cells.tcl``
-on a checkerboard lattice with a pitch of 170 um. Every other point of a
-square lattice is left out, and each remaining point then reaches the plane
-within the pitch. A point keeps a cluster only if a placed cell lies within
-its reach, and the cluster is laid out on the placed cell nearest the point,
-so the floor is even across the compute band, the south strip and the rows
-beside the macros, and none lies on a macro. Cells left more than 175 um from
-every cluster, mostly beside macros whose lattice points fell on the macro,
-get further floor clusters, each on the uncovered cell that reaches most of
-the others. The lattice is tried at nine offsets (thirds of the pitch in x and
-y), and the offset that needs the fewest clusters is kept. The pitch and the
-175 um stay inside 200 um, because a cluster's cells spread from its centre
-(about 12 um in open rows, up to 47 um against a macro row in run full-9) and
-legalisation still moves cells afterwards. The final reach is
-measured by the ``spare_cells`` check from each cell to each cluster's
-centre.
+clusters are placed after global placement by ``flow/spare_cells.tcl``.
 
 The control logic gets one control cluster each, on the placed register
 nearest the centre of its unit's registers: scoreboard, descriptor fetch,
 pass sequencer with the address generators, link receive, link transmit,
 SPI with the configuration registers, and MBIST. That makes the spares
-denser where most fixes are expected. On the placement of run full-8 this
-gives 75 floor clusters (64 on the lattice and 11 added) and 7 control
-clusters, 1,026 cells and 15,889 um2, which is 1.64% of the 0.970 mm2 of
-flops and logic. The ``spare_cells`` check accepts 1.2 to 1.8%. Run full-9
-placed 71 floor and 7 control clusters, 978 cells and 15,177 um2 (1.56%).
-There, 24 cells that the flow added after the spare step (hold delay cells at
-the receive pads, repair buffers and tie cells beside the receive FIFO's pins,
-four link clock buffers) lie 201 to 308 um from the nearest cluster, because
-global placement had left no cell near them, so the reach target is open.
+denser where most fixes are expected.
+
+The floor lies on a checkerboard lattice with a pitch of 170 um. Every other
+point of a square lattice is left out, and each remaining point then reaches
+the plane within the pitch. A point keeps a cluster only if a placed cell lies
+within its reach, and the cluster is laid out on the placed cell nearest the
+point, so the floor is even across the compute band, the south strip and the
+rows beside the macros, and none lies on a macro. Cells left more than 175 um
+from every cluster, the control clusters included (they hold the floor mix),
+get further floor clusters, each on the uncovered cell that reaches most of
+the others. A lattice cluster whose cells all lie within the reach of other
+clusters is then dropped. The lattice is tried at eighteen offsets (thirds of
+the pitch over two pitches across, since one pitch across gives the other half
+of the squares, and over one pitch upright), and the offset that needs the
+fewest clusters is kept. The pitch and the 175 um stay inside 200 um, because
+a cluster's cells spread from its centre (about 12 um in open rows, up to
+47 um against a macro row in run full-9) and legalisation still moves cells
+afterwards.
+
+Timing repair, the clock tree and the scan shift hold repair add cells after
+this step, some where global placement had put nothing: in run full-9, 24
+hold delay cells, repair buffers and link clock buffers at the receive pads
+and the receive FIFO's pins lay 201 to 308 um from the nearest cluster. So
+once the shift hold repair is placed, ``flow/spare_reach.tcl`` gives every
+core cell that lies more than 185 um from each cluster centre a floor cluster,
+each on the uncovered cell that reaches most of the others within 175 um, and
+ties its inputs in groups of up to eight within 60 um. The 15 um left to the
+200 um is for the ECO's legalisations. On run full-9's database that step
+adds 6 clusters for 22 cells. The final reach is measured by the
+``spare_cells`` check from each cell to each cluster's centre.
+
+On the placement of run full-8 the plan of release 1.3's first run gave 75
+floor clusters and 7 control clusters, 1,026 cells and 15,889 um2, which is
+1.64% of the 0.970 mm2 of flops and logic. On the global placement of run
+full-9, the present spare step gives 70 floor and 7 control clusters, 966
+cells and 15,000 um2 (1.55%). The ``spare_cells`` check accepts 1.2 to 1.8%.
 
 Each spare input (the flops' clock, data and reset included) is tied low, and
 the tie step shares the tie cells (see Tie cells below). The outputs are left
@@ -1436,6 +1448,9 @@ into clusters of at most eight across the longer side of their area (the
 kit's fanout limit). A cluster whose pins span more than 80 um (half
 perimeter) is cut again, at its widest gap where a gap of more than 40 um
 separates two groups, such as two spare clusters, and in halves otherwise.
+Pins on a macro or within 20 um of its halo are cut to 60 um, apart from the
+others, because the centre of such a cluster may fall in the halo, where the
+legaliser moves the tie cell out by up to about 30 um.
 The step keeps the tie cell nearest each cluster's centre, moves it to that
 centre and removes the rest, and the detailed placer legalises them. Every tie
 net must stay within 100 um (half perimeter) on the final database, and the
@@ -1448,8 +1463,8 @@ its spares gives 1,152 sg13g2_tiehi for the 7,869 pins high (median span
 56 um, widest 80 um) and 369 sg13g2_tielo for 2,254 pins low, of which 2,183
 are spare inputs. On the final database of run full-9 the widest of the 1,508
 tie nets spans 106.9 um: its tie cell, beside the transmit FIFO, was
-legalised out of the macro's 20 um halo, so the reach target is open for that
-net.
+legalised out of the macro's 20 um halo, which the 60 um cut at the macros
+now allows for.
 
 SRAM read stage
 ---------------

@@ -309,19 +309,10 @@ set ::clock_root_net $root_net
 puts "clock: trunk of $index buffers from the pad to the centre, $unit_count unit gates on [$unit_net getName], [expr {[llength $pad_loads] - $unit_count}] loads on [$root_net getName]"
 
 # Build the tree of the ungated registers
-# About 190 registers take the core clock behind no gate: synchronizers of
-# the link FIFOs and the reset, and a few configuration and status registers.
-# They lie in small groups across the whole core. The tree builder spread them
-# over the 32 leaves of its H-tree by count, so in run full-9 leaves stood
-# 500 to 1,370 um from some of their registers, and the latest register of
-# the core clock sat behind such a leaf. They get a tree of their own here,
-# as below a register-group gate: leaves of at most eight registers within
-# 100 um (half perimeter) of each other, and upper levels of at most eight
-# buffers, each buffer at the centre of what it drives. A driver of its own at
-# the end of the trunk drives the top of it. Its nets are not listed for the
-# tree builder, which keeps them as built, and the balancing step after the
-# tree delays its early branches as it does those of the gated trees. The
-# SRAM clock pins stay on the root net.
+# The tree builder spread these 190 registers over its H-tree's leaves by
+# count, so leaves stood up to 1,370 um from their registers (run full-9).
+# Build their tree here as a group tree, leaves of up to eight within 100 um,
+# and keep it off the tree builder's list. The SRAM clocks stay on the root.
 set ungated {}
 foreach iterm [::input_iterms $root_net] {
   set inst [$iterm getInst]

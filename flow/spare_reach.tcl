@@ -1,16 +1,10 @@
 # Spare clusters for cells out of reach
 
-# The spare step after global placement covers the placed cells, the macro
-# pins and the pad inputs. Timing repair and the clock tree then add cells of
-# their own, some where no cluster reaches (run full-9: hold cells and wire
-# buffers at the receive FIFO's pins and pads, 201 to 308 um from a cluster).
-# This step runs once the tree and its repair are placed: every core cell
-# that lies more than 185 um from each cluster centre gets a floor cluster,
-# each on the uncovered cell that reaches most of the others within 175 um.
-# The 15 um to the 200 um of the plan is left for the ECO's legalisations.
-# The new clusters' inputs are tied in groups of up to eight within 60 um,
-# one sg13g2_tielo at each group's centre, their outputs stay open and their
-# gates are set dont_touch, as in the spare step.
+# Timing repair, the tree and the shift hold repair add cells after the spare
+# step, some where no cluster reaches (run full-9: hold cells and buffers at
+# the receive pads, 201 to 308 um away). Give each cell more than 185 um from
+# every cluster centre a floor cluster, leaving 15 um of the 200 um for the
+# ECO's legalisations.
 source [file join [file dirname [info script]] spare_mix.tcl]
 source [file join [file dirname [info script]] clusters.tcl]
 set block [ord::get_db_block]
@@ -96,7 +90,7 @@ while {[llength $uncovered]} {
   }]
 }
 
-# Create the clusters and tie their inputs in groups
+# Create the clusters and tie their inputs in groups of up to eight
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 set tie_index 0
 set ::spare_reach_added 0

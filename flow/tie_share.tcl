@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] clusters.tcl]
 set block [ord::get_db_block]
 set tie_span [ord::microns_to_dbu 80]
 set tie_span_macro [ord::microns_to_dbu 60]
-set macro_margin [ord::microns_to_dbu [expr {[lindex $::env(MACRO_PLACE_HALO) 0] + 20}]]
+set macro_margin [ord::microns_to_dbu 40]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
