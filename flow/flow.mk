@@ -5,7 +5,7 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/kfa_chip/base
 
-.PHONY: layout-picture stage-keys synth floorplan place cts shift-hold global-route route eco supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
+.PHONY: layout-picture stage-keys synth floorplan place cts shift-hold global-route route eco port-hold supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
 
 # Repair margins of the tree and ECO stages
 SHIFT_HOLD_MARGIN = 0.05
@@ -100,10 +100,27 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/
 	cp $$input $@
 	@$(STAGE_KEYS) mark eco
 
-# Supply connections of the cells added after the grid
-supply: eco $(FLOW_RESULTS)/5_5_supply.odb
+# Hold at the link transmit outputs, at the fast corner in func
+port-hold: eco $(FLOW_RESULTS)/5_4_port_hold.odb
 
-$(FLOW_RESULTS)/5_5_supply.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/supply_connect.tcl
+$(FLOW_RESULTS)/5_4_port_hold.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/port_hold.tcl flow/eco_extract.tcl constraints/func.sdc
+	ECO_INPUT=$< ECO_CORNER=fast ECO_SPEF=$(FLOW_RESULTS)/5_4_port_hold.spef \
+	  openroad -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/eco_extract.tcl \
+	  > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_port_hold.extract.log 2>&1
+	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SPEF=$(FLOW_RESULTS)/5_4_port_hold.spef ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_MARGIN=$(ECO_MARGIN) ECO_DELAY_CELL_NS=$(ECO_DELAY_CELL_NS_fast) \
+	  ECO_REPORT_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/kfa_chip/base \
+	  FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  openroad -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/port_hold.tcl \
+	  > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_port_hold.log 2>&1
+	grep "^worst slack\|^port hold:" $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_port_hold.log
+	@$(STAGE_KEYS) mark port_hold
+
+# Supply connections of the cells added after the grid
+supply: port-hold $(FLOW_RESULTS)/5_5_supply.odb
+
+$(FLOW_RESULTS)/5_5_supply.odb: $(FLOW_RESULTS)/5_4_port_hold.odb flow/supply_connect.tcl
 	SUPPLY_INPUT=$< SUPPLY_OUTPUT=$@ openroad -exit -no_splash $(CURDIR)/flow/supply_connect.tcl \
 	  > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_5_supply.log 2>&1
 	grep "^supply:" $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_5_supply.log

@@ -32,6 +32,8 @@ STAGES = [
 ]
 LATE_STAGES = [
     ("eco", [], ["5_4_eco.odb"]),
+    ("port_hold", ["flow/port_hold.tcl", "flow/eco_extract.tcl", "flow/corner_views.tcl", "flow/clock_wires.tcl",
+                   "constraints/func.sdc", "constraints/common.tcl"], ["5_4_port_hold*"]),
     ("supply", ["flow/supply_connect.tcl"], ["5_5_*", "5_route.odb"]),
     ("finish", [], ["6_1_*", "6_final*", "6_report*"]),
     ("seal", ["flow/seal_fill.py"], ["6_sealed*"]),
