@@ -1,12 +1,13 @@
 # Hold repair at the link transmit outputs
 
-# The link clock is the data at the transmit pads, through the select delay
-# chains of the data and frame muxes (flow/post_cts.tcl). The resizer cannot
+# The link clock reaches the transmit pads as data, through the select delay
+# chains of the data and frame muxes (flow/post_cts.tcl), and the transmit
+# registers reach them through the muxes' data inputs. The resizer cannot
 # repair hold against the forwarded clock, and the ECO rounds delay only
-# register and macro pins. Here each output port that misses hold by the
-# margin at the fast corner gets delay cells at the select pin of its mux,
-# which lengthens the chain, and the new cells are legalised and routed as in
-# an ECO round. The setup window of half a link period has over 4 ns to spare.
+# register and macro pins. So each output port that misses hold by the margin
+# at the fast corner gets delay cells right after its transmit mux, where both
+# paths pass, and the cells are legalised and routed as in an ECO round. The
+# setup window of half a link period has over 4 ns to spare.
 set platform $::env(PLATFORM_DIR)
 set corner fast
 set margin $::env(ECO_MARGIN)
@@ -30,8 +31,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# Find the select pins behind the outputs that miss
-set select_pins [dict create]
+# Find the pin after the transmit mux of each output that misses
+set mux_loads [dict create]
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
   if {![get_property $endpoint is_port]} {
@@ -39,32 +40,32 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
   }
   set slack [get_property $path slack]
   set load ""
-  set after_delay 0
+  set after_mux 0
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin is_port]} {
       continue
     }
     set name [get_full_name [get_cells -of_objects $pin]]
-    if {[string match "u_core.u_link_tx.select_delay_*" $name]} {
-      set after_delay 1
-    } elseif {$after_delay} {
+    if {[regexp {^u_core\.u_link_tx\.(data_mux\[\d+\]\.u_mux|u_frame_mux)$} $name]} {
+      set after_mux 1
+    } elseif {$after_mux} {
       set load [get_full_name $pin]
-      set after_delay 0
+      set after_mux 0
     }
   }
   if {$load eq ""} {
-    error [format "port hold: %s misses hold by %.3f ns on a path without a select delay chain" [get_full_name $endpoint] $slack]
+    error [format "port hold: %s misses hold by %.3f ns on a path without a transmit mux" [get_full_name $endpoint] $slack]
   }
-  puts [format "port hold: %s at %.3f ns, select pin %s" [get_full_name $endpoint] $slack $load]
-  if {![dict exists $select_pins $load] || $slack < [dict get $select_pins $load]} {
-    dict set select_pins $load $slack
+  puts [format "port hold: %s at %.3f ns, delay at %s" [get_full_name $endpoint] $slack $load]
+  if {![dict exists $mux_loads $load] || $slack < [dict get $mux_loads $load]} {
+    dict set mux_loads $load $slack
   }
 }
 
-# Lengthen each chain
+# Delay each output
 set delay_count 0
-dict for {pin slack} $select_pins {
+dict for {pin slack} $mux_loads {
   set cells [expr {int(ceil(($margin - $slack) / $step))}]
   for {set cell 0} {$cell < $cells} {incr cell} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
@@ -73,7 +74,7 @@ dict for {pin slack} $select_pins {
     incr delay_count
   }
 }
-puts "port hold: $delay_count delay cells at [dict size $select_pins] select pins"
+puts "port hold: $delay_count delay cells behind [dict size $mux_loads] transmit muxes"
 if {$delay_count == 0} {
   write_db $::env(ECO_OUTPUT)
   exit
