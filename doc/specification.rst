@@ -450,6 +450,17 @@ in every mode but scan shift, and ``link_tx_clk`` is its forwarded copy. During
 MBIST only the link-side clock pins of the two FIFO macros move to
 ``core_clk``. ``spi_sclk`` toggles only during a transfer.
 
+The transmit data and frame outputs are timed against ``link_tx_clk`` at
+their pads. The link clock reaches them as data through the select pins of
+the transmit muxes, so their hold check has no register to delay and the
+resizer cannot repair it. The flow puts three sg13g2_dlygate4sd3_1 in front
+of each select pin after the clock tree (``flow/post_cts.tcl``), and after
+the ECO rounds a last stage (``flow/port_hold.tcl``) puts one more behind each
+transmit mux whose output misses hold by the 50 ps margin at the fast corner,
+on the extracted routed database. The setup window of half a link period has
+over 4 ns to spare for them. In run full-10 the ECO database missed by up to
+33 ps at four outputs, and the stage delayed seven.
+
 
 Resets
 ======
@@ -793,7 +804,7 @@ Figures
 -------
 
 The figures below are from the project's clock report (``make clock-report``)
-on the routed database of run full-9, with extracted parasitics. Insertion
+on the routed database of run full-10, with extracted parasitics. Insertion
 runs from the clock port, through the board driver that the constraints
 assume, to the clock pins of the registers. Skew is the spread of the register
 arrivals, with the SRAM clock pins left out.
@@ -809,44 +820,44 @@ arrivals, with the SRAM clock pins left out.
      - Levels
      - Registers
    * - ``core_clk``
-     - 2.625 / 2.912 / 3.242
-     - 1.121 / 1.254 / 1.345
-     - 0.616 / 0.223
-     - 10 to 16
+     - 2.757 / 2.961 / 3.238
+     - 1.184 / 1.272 / 1.373
+     - 0.481 / 0.189
+     - 9 to 17
      - 9,716
    * - ``link_rx_clk``
-     - 2.120 / 2.321 / 3.041
-     - 0.890 / 0.972 / 1.272
-     - 0.922 / 0.382
+     - 2.129 / 2.331 / 3.030
+     - 0.897 / 0.976 / 1.271
+     - 0.902 / 0.374
      - 8 to 10
      - 309
    * - ``spi_sclk``
-     - 1.647 / 2.098 / 2.482
-     - 0.660 / 0.847 / 1.007
-     - 0.835 / 0.347
+     - 1.579 / 2.030 / 2.401
+     - 0.634 / 0.820 / 0.974
+     - 0.822 / 0.341
      - 5 to 6
      - 66
 
-The insertion of ``core_clk`` misses its target of 3.2 ns by 0.042 ns, and the
-miss is listed open. Every register behind a gate arrives by 3.140 ns. The
-ECO's clock round, now at the typical corner, split three leaves of the root
-tree instead of nine, but one of them clocks five synchronizers of the
-transmit FIFO in the south strip from a buffer about 500 um north of them in
-the compute band. The sg13g2_buf_8 that the round put beside them adds about
-0.2 ns, and one of them
-(``u_core.u_link_tx.u_fifo.read_gray_sync[6].u_sync.stage1_q``) is the latest
-register. In release 1.2 (run full-8) the figure was 3.259 ns. The worst clock
-edge at the typical corner is 137.6 ps, against the limit of 150 ps.
+The insertion of ``core_clk`` misses its target of 3.2 ns by 0.038 ns, and the
+miss is listed open. The ungated registers, on their own tree since run
+full-10, arrive by 3.084 ns (3.242 ns in run full-9), and the registers behind
+two gates by 3.120 ns. The latest register
+(``u_core.u_lane[0].u_fma_lane.store_used[0]``) is one of six registers
+behind the unit gate of lane 0 alone, which the tree builder hung on a leaf
+about 600 um away. The ECO's clock round put a sg13g2_buf_8 beside them, and
+that buffer sets the insertion. The fix is to build the leaves of these
+registers in the tree script too, as for the ungated registers. The worst
+clock edge at the typical corner is 141.6 ps, against the limit of 150 ps.
 
-The eleven SRAM clock pins of ``core_clk`` are reached at 1.91 to 2.27 ns at
-the slow corner, about 0.7 ns before the mean register (2.91 ns), because their
+The eleven SRAM clock pins of ``core_clk`` are reached at 1.99 to 2.29 ns at
+the slow corner, about 0.7 ns before the mean register (2.96 ns), because their
 branches are left out of the balancing. The earlier clock gives the macros'
 input hold of 0.85 ns at the slow corner most of its margin, and the bank-port
 registers that take the read data still see the 6.4 ns read within the period.
 
-The tree of ``core_clk`` has 2,157 buffers on its register paths (138
-sg13g2_buf_16, 192 buf_8, 618 buf_4 and 1,209 buf_2), 75 delay cells (68
-sg13g2_dlygate4sd1_1 and 7 sg13g2_dlygate4sd3_1) and 310 gates, and no dummy
+The tree of ``core_clk`` has 2,358 buffers on its register paths (139
+sg13g2_buf_16, 174 buf_8, 586 buf_4 and 1,459 buf_2), 78 delay cells (69
+sg13g2_dlygate4sd1_1 and 9 sg13g2_dlygate4sd3_1) and 310 gates, and no dummy
 load.
 
 At full load the clock network takes 9.63 mW of the sign-off command's power

@@ -186,3 +186,16 @@ beside this file.
      - none (main rules and density)
      - 1.114 (61,701 cells), 53.5%
      - ``full_9.rst``, ``release_1_3.rst``
+   * - full-10
+     - signed off (SIGNOFF PASS) from one ``make signoff`` on an empty build
+       folder, continued at later commits by stage keys (first start stopped
+       in placement, first sign-off failed output hold at the link transmit
+       pads, mended by the new port hold stage); sealed and filled GDS;
+       ``clock_targets`` (insertion) fails; release 1.3
+     - +0.067 / +0.067 / +7.785
+     - 0
+     - +0.051 (fast)
+     - none
+     - none (main rules and density)
+     - 1.116 (62,010 cells), 53.6%
+     - ``full_10.rst``, ``release_1_3.rst``

@@ -3,16 +3,16 @@ kfa_chip,bench_epoch_cycles,27549
 kfa_chip,bench_mbist_cycles,5196
 kfa_chip,bench_recurrence_cycles,13
 kfa_chip,bench_workload_cycles,42477
-kfa_chip,cell_area_um2,1.11413e+06
+kfa_chip,cell_area_um2,1.11616e+06
 kfa_chip,core_area_um2,3.72687e+06
 kfa_chip,die_area_um2,7.072e+06
-kfa_chip,excepted_endpoints,1475
+kfa_chip,excepted_endpoints,1459
 kfa_chip,exceptions,23
-kfa_chip,hold_slack_ns,0.050309
+kfa_chip,hold_slack_ns,0.051489
 kfa_chip,max_delays_ns,8.68
 kfa_chip,period_ns,8.68
-kfa_chip,power_mw,54.0581
-kfa_chip,setup_slack_ns,0.054989
+kfa_chip,power_mw,53.5848
+kfa_chip,setup_slack_ns,0.066746
 kfa_chip,synth_cells,56210
-kfa_chip,timed_endpoints,70677
-kfa_chip,wire_length_um,4.2036e+06
+kfa_chip,timed_endpoints,70669
+kfa_chip,wire_length_um,4.1934e+06

@@ -24,7 +24,7 @@ KINDS = [
     ("clock tree", lambda master, name: re.match(r"(clkbuf_|clknet_|clkload|clock_trunk|clock_unit_driver|clock_root_driver|clock_ungated_driver|"
                                                   r"clock_gate_driver|clock_group_|clock_balance|eco_clock_split)", name) is not None),
     ("clock gate", lambda master, name: re.match(r"sg13g2_s?lgcp", master) is not None),
-    ("hold delay", lambda master, name: re.match(r"(hold|eco_\w+_hold_)", name) is not None),
+    ("hold delay", lambda master, name: re.match(r"(hold|eco_\w+_hold_|port_hold_)", name) is not None),
     ("repair buffer", lambda master, name: re.match(r"(place|rebuffer|split|wire|clock_enable_buffer|test_mode_)", name) is not None
      and re.match(r"sg13g2_(buf|inv|dlygate)", master) is not None),
     ("flop", lambda master, name: re.match(r"sg13g2_(s?df|dl)", master) is not None),
