@@ -5,7 +5,7 @@ Oilfish-KFA integration notes
 These notes are for placing Oilfish-KFA on a navigation module board and for
 testing it in production. The pins and their timing are specified in
 *Oilfish-KFA interface*, and the pad order in *Oilfish-KFA pinout*. The
-figures come from run full-9 (``runs/full_9.rst``) unless a row says otherwise.
+figures come from run full-10 (``runs/full_10.rst``) unless a row says otherwise.
 
 
 Supplies and pads
@@ -94,13 +94,13 @@ lanes with both links streaming, partial load is one filter epoch in each
      - Partial load
      - Idle
    * - Standard cells
-     - 42.4
-     - 12.6 (29.7%)
-     - 4.0 (9.3%)
+     - 42.0
+     - 12.0 (28.6%)
+     - 3.3 (7.8%)
    * - of which clock network and decap leakage
-     - 11.1
-     - 5.4
-     - 2.7
+     - 10.7
+     - 4.8
+     - 2.0
    * - of which the two FMA lanes
      - 24.6
      - 4.5
@@ -114,16 +114,16 @@ lanes with both links streaming, partial load is one filter epoch in each
      - 9.2
      - 8.0
    * - Chip
-     - 62.1
-     - 21.8
-     - 11.9
+     - 61.6
+     - 21.2
+     - 11.2
 
 The split by unit and group of each workload is in the hand-off reports
 (``reports/power_*.rpt`` of ``make handoff``). The power report counts the
 decap cells, which have no output, in the clock network group, so their
 leakage (about 0.1 mW) sits in that row. The sign-off command's own power
-check, which averages its whole run of the full-load workload, gives 54.1 mW
-for the chip, of which 9.63 mW in the clock network.
+check, which averages its whole run of the full-load workload, gives 53.6 mW
+for the chip, of which 9.18 mW in the clock network.
 
 Plan the core supply for 55 mW, which is 1.25 times the full-load power of the
 standard cells and SRAMs. The
@@ -145,23 +145,23 @@ IR drop
      - VSS drop
      - Worst SRAM supply pin
    * - Full load
-     - 43.8
-     - 2.8 mV (0.23%)
+     - 43.4
      - 2.7 mV (0.22%)
+     - 2.7 mV (0.23%)
      - 2.1 mV (VSS, bank 6)
    * - Partial load
-     - 12.6
+     - 12.0
      - 1.0 mV (0.08%)
      - 1.0 mV (0.08%)
      - 0.6 mV (VSS, bank 6)
    * - Idle
-     - 4.0
-     - 0.4 mV (0.04%)
-     - 0.5 mV (0.04%)
-     - 0.2 mV (VSS, bank 6)
+     - 3.3
+     - 0.6 mV (0.05%)
+     - 0.4 mV (0.03%)
+     - 0.1 mV (VSS, bank 6)
    * - 1.25 times full load
-     - 54.8
-     - 3.5 mV (0.29%)
+     - 54.2
+     - 3.3 mV (0.28%)
      - 3.4 mV (0.28%)
      - 2.6 mV (VSS, bank 6)
 
@@ -221,20 +221,20 @@ not add it to the board budget.
      - Insertion, fast corner (ns)
    * - ``core_clk``
      - 9,716 and 11 SRAMs
-     - 2.63 to 3.24
-     - 1.12 to 1.35
+     - 2.76 to 3.24
+     - 1.18 to 1.37
    * - ``link_rx_clk``
      - 309 and 2 SRAM ports
-     - 2.12 to 3.04
-     - 0.89 to 1.27
+     - 2.13 to 3.03
+     - 0.90 to 1.27
    * - ``spi_sclk``
      - 66
-     - 1.65 to 2.48
-     - 0.66 to 1.01
+     - 1.58 to 2.40
+     - 0.63 to 0.97
 
-The forwarded ``link_tx_clk`` leaves its pad 5.78 ns (rising) and 6.26 ns
-(falling) after the ``link_rx_clk`` edge at the slow corner, and 2.51 ns and
-2.42 ns at the fast corner. The transmit data are launched from the same tree,
+The forwarded ``link_tx_clk`` leaves its pad 6.08 ns (rising) and 6.55 ns
+(falling) after the ``link_rx_clk`` edge at the slow corner, and 2.62 ns and
+2.54 ns at the fast corner. The transmit data are launched from the same tree,
 and the output timing of *Oilfish-KFA interface* is met with these figures.
 
 
@@ -375,8 +375,10 @@ changes only Metal1 to Metal5 and their vias. ``spare_cells.csv`` in the
 hand-off lists every spare (instance, cell, lower-left corner in um,
 orientation, cluster and cluster kind), written from the final database by
 ``scripts/spare_list.py``. Floor clusters of 12 cells lie on a 170 um lattice
-over the whole core, and a control cluster of 18 cells lies at the centre of
-each control unit, so every cell of the core has a cluster within 200 um. The
+over the whole core, a control cluster of 18 cells lies at the centre of each
+control unit, and six more floor clusters stand beside cells that the tree
+and timing repair added out of reach (83 clusters, 1,038 cells), so every
+cell of the core has a cluster within 200 um (179.4 um at most). The
 mix is in *Oilfish-KFA specification*, section Spare cells and decoupling.
 
 Every spare input is tied low through a shared sg13g2_tielo, and every spare
@@ -402,15 +404,11 @@ will not use them unless the fix clears it on the cells it connects.
 Sign-off status
 ===============
 
-The layout of run full-9 is the one to integrate (release 1.3). It was rebuilt
-from the repository in one ``make signoff`` and gives SIGNOFF PASS from the
-sign-off command, with three of the project's own targets open: the insertion
-delay of ``core_clk`` (3.242 ns against 3.2 ns at the slow corner), the reach
-of the spare clusters (24 cells lie up to 308 um from a cluster, against
-200 um) and one tie net of 106.9 um (against 100 um). None of them changes
-the port timing above. A fix that needs a spare beside one of those 24 cells
-(at the receive pads and beside the receive FIFO's pins) takes it from the
-nearest cluster, up to 308 um away. Its figures are those of the sign-off command
+The layout of run full-10 is the one to integrate (release 1.3). It was built
+from the repository by ``make signoff`` and gives SIGNOFF PASS from the
+sign-off command, with one of the project's own targets open: the insertion
+delay of ``core_clk`` (3.238 ns against 3.2 ns at the slow corner), which does
+not change the port timing above. Its figures are those of the sign-off command
 and the project checks on the final netlist, the extracted parasitics and the
 sealed GDS, as listed in the README. Timing uses the kit's SRAM Liberty views
 at the slow, typical and fast corners, and RTL simulation uses the kit's

@@ -860,8 +860,8 @@ sg13g2_buf_16, 174 buf_8, 586 buf_4 and 1,459 buf_2), 78 delay cells (69
 sg13g2_dlygate4sd1_1 and 9 sg13g2_dlygate4sd3_1) and 310 gates, and no dummy
 load.
 
-At full load the clock network takes 9.63 mW of the sign-off command's power
-check (9.98 mW in release 1.2), and 11.1 mW of 42.4 mW in the project's
+At full load the clock network takes 9.18 mW of the sign-off command's power
+check (9.63 mW in run full-9), and 10.7 mW of 42.0 mW in the project's
 power report of the workload's own window, which also counts the leakage of
 the decap cells (about 0.1 mW) in its clock network group.
 The clock power target of 11.0 mW applies to the sign-off command's figure,
@@ -1151,15 +1151,17 @@ once the shift hold repair is placed, ``flow/spare_reach.tcl`` gives every
 core cell that lies more than 185 um from each cluster centre a floor cluster,
 each on the uncovered cell that reaches most of the others within 175 um, and
 ties its inputs in groups of up to eight within 60 um. The 15 um left to the
-200 um is for the ECO's legalisations. On run full-9's database that step
-adds 6 clusters for 22 cells. The final reach is measured by the
-``spare_cells`` check from each cell to each cluster's centre.
+200 um is for the ECO's legalisations. In run full-10 that step added 6
+clusters for 22 cells, and the final reach is 179.4 um at most. The reach is
+measured by the ``spare_cells`` check from each cell to each cluster's
+centre.
 
 On the placement of run full-8 the plan of release 1.3's first run gave 75
 floor clusters and 7 control clusters, 1,026 cells and 15,889 um2, which is
-1.64% of the 0.970 mm2 of flops and logic. On the global placement of run
-full-9, the present spare step gives 70 floor and 7 control clusters, 966
-cells and 15,000 um2 (1.55%). The ``spare_cells`` check accepts 1.2 to 1.8%.
+1.64% of the 0.970 mm2 of flops and logic. In run full-10 the spare step
+placed 70 floor and 7 control clusters (966 cells, 15,000 um2) and the reach
+step 6 floor clusters, 83 clusters with 1,038 cells and 16,067 um2 in all
+(1.66%). The ``spare_cells`` check accepts 1.2 to 1.8%.
 
 Each spare input (the flops' clock, data and reset included) is tied low, and
 the tie step shares the tie cells (see Tie cells below). The outputs are left
@@ -1197,7 +1199,7 @@ Its paths are then timed at the slow and fast corners, and hold is mended,
 where needed, with another spare sg13g2_buf_4 in the data path. A spare flop
 joins no scan chain, because adding it would change a chain's length and the
 test patterns. The bit is therefore not scanned, and the fix's record says so.
-The unused spare flops (99 in run full-9) count as ungated flops in the
+The unused spare flops (104 in run full-10, 99 in run full-9) count as ungated flops in the
 clock-gate share, about 1% of the flops.
 
 Decoupling
@@ -1473,9 +1475,10 @@ for 7,869 pins, and 87 of the final tie nets of run full-8 spanned more than
 its spares gives 1,152 sg13g2_tiehi for the 7,869 pins high (median span
 56 um, widest 80 um) and 369 sg13g2_tielo for 2,254 pins low, of which 2,183
 are spare inputs. On the final database of run full-9 the widest of the 1,508
-tie nets spans 106.9 um: its tie cell, beside the transmit FIFO, was
+tie nets spanned 106.9 um: its tie cell, beside the transmit FIFO, was
 legalised out of the macro's 20 um halo, which the 60 um cut at the macros
-now allows for.
+now allows for. In run full-10, with that cut, the widest of the 1,641 tie
+nets spans 93.8 um, four pins at the receive FIFO.
 
 SRAM read stage
 ---------------

@@ -281,9 +281,12 @@ timed at the slow corner in this run (``make stage-timing`` was not run).
 The setup slack at the typical and fast corners is the worst of every check
 in the group, which here is the link transmit output setup (+2.921 and
 +3.734 ns) after the port hold stage, where in run full-9 it was a register
-path. Idle power of the standard cells fell by 0.7 mW and the sign-off
-clock power by 0.45 mW, as the ungated tree replaced the tree builder's
-H-tree across the whole core.
+path. Idle power of the standard cells fell by 0.68 mW, all of it in the
+clock network group of the power report (2.67 to 1.99 mW), as the ungated
+tree replaced the tree builder's H-tree across the whole core. The power
+reports of the three workloads (``make power-reports``) give the chip 61.6,
+21.2 and 11.2 mW at full load, partial load and idle (run full-9: 62.1, 21.8
+and 11.9 mW).
 
 Figures that rest on the SRAMs' abstract views (clock pins, power) use the
 kit's slow, typical and fast Liberty, and the SRAM power its typical view.
