@@ -89,6 +89,8 @@ module kfa_core #(
   logic [63:0] desc_alloc_rmask;
   logic [63:0] desc_alloc_wmask;
   logic        desc_alloc_done;
+  logic        desc_alloc_held;
+  logic        rx_alloc_ready;
   logic [2:0]  go_valid;
   logic [4:0]  go_slot;
   logic [2:0]  go_ack;
@@ -248,11 +250,12 @@ module kfa_core #(
     .frame_error     (frame_error),
     .rx_overflow     (rx_overflow),
     .alloc_valid     (rx_alloc_valid),
-    .alloc_ready     (alloc_ready),
+    .alloc_ready     (rx_alloc_ready),
     .alloc_type      (rx_alloc_type),
     .alloc_rmask     (rx_alloc_rmask),
     .alloc_wmask     (rx_alloc_wmask),
     .desc_alloc_done (desc_alloc_done),
+    .desc_held       (desc_alloc_held),
     .go_valid        (go_valid[SERVER_WRITE]),
     .go_ack          (go_ack[SERVER_WRITE]),
     .retire          (retire[SERVER_WRITE]),
@@ -335,6 +338,7 @@ module kfa_core #(
     .alloc_slot      (alloc_slot),
     .alloc_reject    (alloc_reject),
     .alloc_done      (desc_alloc_done),
+    .alloc_held      (desc_alloc_held),
     .fetch_req       (fetch_req),
     .fetch_slot      (fetch_slot),
     .fetch_valid     (fetch_valid),
@@ -351,8 +355,10 @@ module kfa_core #(
   );
 
   // Merge the two allocation sources
-  // The frame decoder holds the next frame until a descriptor has its entry,
-  // so the two never request in the same cycle.
+  // The frame decoder takes no frame while the fetch holds a descriptor, so
+  // the two never request in the same cycle. The fetch also has priority, so
+  // that one grant can never serve both.
+  assign rx_alloc_ready = alloc_ready & ~desc_alloc_valid;
   assign alloc_valid = rx_alloc_valid | desc_alloc_valid;
   assign alloc_type = desc_alloc_valid ? 2'd2 : rx_alloc_type;
   assign alloc_rmask = desc_alloc_valid ? desc_alloc_rmask : rx_alloc_rmask;

@@ -19,6 +19,7 @@ module kfa_desc_fetch (
   output logic [4:0]   alloc_slot,
   output logic         alloc_reject,
   output logic         alloc_done,
+  output logic         alloc_held,
 
   // sequencer fetch
   input  logic         fetch_req,
@@ -218,36 +219,41 @@ module kfa_desc_fetch (
       field_base <= '0;
       field_pitch <= '0;
       field_d <= '0;
-    end else if (desc_abort) begin
-      ring_word <= '0;
-    end else if (desc_word_valid) begin
-      ring_word <= desc_last ? 3'd0 : ring_word + 3'd1;
-      if (desc_last) begin
+    end else begin
+      // Move to the next slot only when a descriptor takes an entry, so that
+      // a rejected descriptor's slot is written again by the next one and the
+      // slots in use never outnumber the entries.
+      if (alloc_valid && alloc_ready && !reject) begin
         ring_slot <= ring_slot + 5'd1;
       end
-      case (ring_word)
-        3'd0: begin
-          field_op <= desc_word[31:28];
-          field_gated <= desc_word[26];
-          field_trans_a <= desc_word[24];
-          field_trans_b <= desc_word[23];
-          field_use_c0 <= desc_word[22];
-        end
-        3'd1: begin
-          field_m <= desc_word[4:0];
-          field_k <= desc_word[12:8];
-          field_n <= desc_word[20:16];
-        end
-        3'd2, 3'd3, 3'd4, 3'd5: begin
-          field_base[ring_word[1:0] + 2'd2] <= desc_word[11:0];
-          field_pitch[ring_word[1:0] + 2'd2] <= desc_word[27:16];
-        end
-        3'd6: begin
-          field_d <= desc_word[11:0];
-        end
-        default: begin
-        end
-      endcase
+      if (desc_abort) begin
+        ring_word <= '0;
+      end else if (desc_word_valid) begin
+        ring_word <= desc_last ? 3'd0 : ring_word + 3'd1;
+        case (ring_word)
+          3'd0: begin
+            field_op <= desc_word[31:28];
+            field_gated <= desc_word[26];
+            field_trans_a <= desc_word[24];
+            field_trans_b <= desc_word[23];
+            field_use_c0 <= desc_word[22];
+          end
+          3'd1: begin
+            field_m <= desc_word[4:0];
+            field_k <= desc_word[12:8];
+            field_n <= desc_word[20:16];
+          end
+          3'd2, 3'd3, 3'd4, 3'd5: begin
+            field_base[ring_word[1:0] + 2'd2] <= desc_word[11:0];
+            field_pitch[ring_word[1:0] + 2'd2] <= desc_word[27:16];
+          end
+          3'd6: begin
+            field_d <= desc_word[11:0];
+          end
+          default: begin
+          end
+        endcase
+      end
     end
   end
 
@@ -359,6 +365,7 @@ module kfa_desc_fetch (
 
   assign alloc_reject = alloc_valid && reject;
   assign alloc_done = alloc_valid && alloc_ready;
+  assign alloc_held = decode != IDLE;
 
   // Read the eight words of a slot from the request cycle on, pausing in any
   // cycle that writes a word, because the ring has one port and the frame

@@ -20,6 +20,7 @@ module kfa_link_rx (
   output logic [63:0] alloc_rmask,
   output logic [63:0] alloc_wmask,
   input  logic        desc_alloc_done,
+  input  logic        desc_held,
   input  logic        go_valid,
   output logic        go_ack,
   output logic        retire,
@@ -324,11 +325,15 @@ module kfa_link_rx (
         end
 
         // Load the masks whatever the outcome, to keep the range check off
-        // the enables of the 128 mask flops.
+        // the enables of the 128 mask flops. Wait while the descriptor fetch
+        // holds a descriptor without an entry, which a link reset can leave
+        // behind, so that later frames stay behind it.
         DECODE: begin
           alloc_rmask_q <= (header_type == 4'd2) ? span_mask : '0;
           alloc_wmask_q <= (header_type == 4'd1) ? span_mask : '0;
-          if (header_type == 4'd1 && header_in_range) begin
+          if (desc_held) begin
+            state_q <= DECODE;
+          end else if (header_type == 4'd1 && header_in_range) begin
             alloc_valid_q <= 1'b1;
             alloc_type_q <= 2'd0;
             state_q <= ALLOCATE;

@@ -119,6 +119,7 @@ desc_fetch: $(FETCH_BIN)
 	$(call run_fail,$(FETCH_BIN),desc_fetch_fault_mask,+fault=mask,descriptor)
 	$(call run_fail,$(FETCH_BIN),desc_fetch_fault_abort,+fault=abort,alloc_slot)
 	$(call run_fail,$(FETCH_BIN),desc_fetch_fault_fetch,+fault=fetch,fetch of slot)
+	$(call run_fail,$(FETCH_BIN),desc_fetch_fault_reject_slot,+fault=reject_slot,alloc_slot)
 
 timing: | tools
 	@command -v yosys > /dev/null || { echo "ERROR yosys not found"; exit 1; }

@@ -291,9 +291,10 @@ module tb_desc_fetch;
     w[7] = $urandom;
   endtask
 
-  // ring contents as written, and the passes waiting for a fetch
-  bit [31:0] ring [32][8];
+  // passes waiting for a fetch, with their own words
+  bit [255:0] pass_words [$];
   int        fetch_queue [$];
+  bit        park_fetch = 1'b0;
   int        expected_slot = 0;
   int        descriptors = 0;
   int        rejects = 0;
@@ -340,6 +341,7 @@ module tb_desc_fetch;
     bit [63:0] rmask;
     bit [63:0] wmask;
     int waited;
+    bit [255:0] words;
     reference(w, reject, rmask, wmask);
     // sample between edges, where the handshake is stable
     waited = 0;
@@ -372,14 +374,18 @@ module tb_desc_fetch;
       if (alloc_gated != w[0][26] || alloc_epoch != w[7][15:0]) begin
         fail("gated flag or epoch number differs");
       end
+      for (int i = 0; i < 8; i++) begin
+        words[32*i +: 32] = w[i];
+      end
       fetch_queue.push_back(expected_slot);
+      pass_words.push_back(words);
+      expected_slot = (expected_slot + 1) % 32;
     end else begin
       rejects++;
+      if (fault == "reject_slot") begin
+        expected_slot = (expected_slot + 1) % 32;
+      end
     end
-    for (int i = 0; i < 8; i++) begin
-      ring[expected_slot][i] = w[i];
-    end
-    expected_slot = (expected_slot + 1) % 32;
     descriptors++;
     @(negedge clk);
     alloc_ready = 1'b0;
@@ -398,10 +404,11 @@ module tb_desc_fetch;
     wait (rst_n);
     while (!stop_fetch || fetch_queue.size() != 0) begin
       @(negedge clk);
-      if (fetch_queue.size() == 0 || $urandom_range(3) != 0) begin
+      if (fetch_queue.size() == 0 || park_fetch || $urandom_range(3) != 0) begin
         continue;
       end
       slot = fetch_queue.pop_front();
+      expect_desc = pass_words.pop_front();
       fetch_req = 1'b1;
       fetch_slot = 5'(slot);
       word_written = 1'b0;
@@ -415,9 +422,6 @@ module tb_desc_fetch;
           fail("fetch never completed");
           break;
         end
-      end
-      for (int i = 0; i < 8; i++) begin
-        expect_desc[32*i +: 32] = ring[slot][i];
       end
       if (fault == "fetch") begin
         expect_desc[31:0] = ~expect_desc[31:0];
@@ -441,6 +445,9 @@ module tb_desc_fetch;
     int seed;
     int count;
     bit [31:0] w [8];
+    bit reject;
+    bit [63:0] rmask;
+    bit [63:0] wmask;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -454,6 +461,26 @@ module tb_desc_fetch;
     end
     rst_n <= 1'b1;
     @(posedge clk);
+
+    // Park the sequencer with one pass waiting and send 40 rejected
+    // descriptors behind it. The ring has 32 slots, so a rejected descriptor
+    // that kept its slot would overwrite the waiting pass.
+    $display("tb_desc_fetch: one waiting pass behind 40 rejected descriptors");
+    park_fetch = 1'b1;
+    do begin
+      make_descriptor(w);
+      reference(w, reject, rmask, wmask);
+    end while (reject);
+    send(w, 8);
+    check_alloc(w);
+    repeat (40) begin
+      make_descriptor(w);
+      w[1][4:0] = 5'd0;
+      send(w, 8);
+      check_alloc(w);
+    end
+    park_fetch = 1'b0;
+    wait (fetch_queue.size() == 0);
 
     while (descriptors < count) begin
       // Keep at most eight passes waiting, as the scoreboard does
