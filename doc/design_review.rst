@@ -134,15 +134,16 @@ the ordering models (``make model``).
    * - S5. A link reset within a descriptor leaves its first words in the ring,
        where the next descriptor's words join them.
      - serious
-     - The visible ring pointer advances only when all 8 words are in, and a
-       link reset returns the working pointer to it
+     - The ring's write pointer moves on only when a descriptor takes an
+       entry, and a link reset returns the word count to 0
      - ``make model``, ``test=resets`` (link reset after each descriptor word)
    * - M1. A descriptor header accepted while every ring slot belongs to a
        waiting pass overwrites a waiting descriptor (three passes, the first
        gated, then a fourth descriptor).
      - serious
-     - The decoder takes a header only while a scoreboard entry is free, and the
-       ring has 32 slots for 8 entries and one partial descriptor
+     - The ring's write pointer moves on only when a descriptor takes an entry,
+       so a rejected descriptor leaves its slot, and 8 waiting passes and the
+       descriptor being received fit in the 32 slots
      - ``make model``, planned: ``test=wake`` with more gated descriptors queued
        before the strobe than there are entries
    * - M2. After a link reset, a block that the aborted write frame was to write

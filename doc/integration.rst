@@ -243,8 +243,8 @@ Reset sequence
 
 #. Power up both supplies and start ``core_clk`` and ``link_rx_clk``.
 #. Hold ``rst_n`` low for at least 200 ns. Keep ``link_rx_frame``,
-   ``imu_epoch`` and ``pps`` low, and run no SPI transfer, while ``rst_n`` is
-   low and when it rises.
+   ``imu_epoch``, ``pps`` and ``bist_start`` low, and run no SPI transfer,
+   while ``rst_n`` is low and when it rises.
 #. Wait 100 ns after ``rst_n`` rises, then read ID (0x4B464131) and STATUS
    (0x00000003) over SPI.
 #. Set the interrupt enables in CONTROL if you use ``irq``.

@@ -52,7 +52,8 @@ Ports
      - out
      - 1
      - ``link_rx_clk``, rising
-     - Launched on the rising edge, valid 4.0 ns after it into 10 pF
+     - Launched on the rising edge, valid from 4.0 ns before the next rising
+       edge until it, into 10 pF
    * - ``link_tx_clk``
      - out
      - 1
@@ -62,8 +63,8 @@ Ports
      - out
      - 8
      - ``link_tx_clk``, both edges
-     - Driven from each edge, valid 4.0 ns after it into 10 pF until the next
-       edge. Scan outputs in scan shift.
+     - Driven from each edge, valid from 4.0 ns before the next edge until it,
+       into 10 pF. Scan outputs in scan shift.
    * - ``link_tx_frame``
      - out
      - 1
@@ -73,7 +74,7 @@ Ports
      - in
      - 1
      - ``link_rx_clk``, rising
-     - Stable from 5.5 ns before to 1.0 ns after the rising edge
+     - Changed by the host 1.0 to 4.5 ns after the rising edge
    * - ``spi_sclk``
      - in
      - 1
@@ -218,8 +219,8 @@ Every frame starts with a header word. Bits [15:12] must be 0 and are ignored.
 
 A frame is a frame error when its type is not 1, 2 or 3, when a descriptor
 length is not 8, or when a write or read runs past word 4095 (address + length
-> 4096). The chip then sets ERROR.frame and drops every later received word
-until a link reset.
+> 4096). The frame takes no entry. The chip sets ERROR.frame and drops every
+later received word until a link reset.
 
 Read answers leave in the order in which their read frames arrived, and a read
 never overtakes an earlier read.
@@ -253,6 +254,10 @@ Flow control
      - Bytes that reach a full FIFO are dropped and set ERROR.rx_overflow.
        Bytes sent while the link is in reset are dropped without a flag.
      -
+
+While no frame waits for an earlier one, the chip takes bytes at the full link
+rate without lowering ``link_rx_ready``, and an answer leaves at one word every
+2 link cycles while ``link_tx_ready`` is high.
 
 Word alignment is lost after an overflow, so you must reset the link.
 
@@ -373,7 +378,8 @@ Registers
      - PASS_COUNT
      - RO
      - 0
-     - [15:0] descriptors retired since the engine reset, rejected ones included
+     - [15:0] descriptors retired since the engine reset, rejected ones
+       included. Wraps at 2^16.
    * - 0x09
      - BIST_FAIL
      - RO
@@ -477,8 +483,9 @@ The ``err`` pin is high while ERROR is not 0. Both pins are registered on
 Descriptors
 ===========
 
-A descriptor is 8 words. Bits not listed must be 0 and are ignored. Element
-(r, c) of a matrix X is at X.base + r x X.pitch + c.
+A descriptor is 8 words. Bits not listed must be 0 and are ignored. Flags and
+fields that an operation does not use are ignored, also by the reject checks.
+Element (r, c) of a matrix X is at X.base + r x X.pitch + c.
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +583,8 @@ FP32 rules
 * fma rounds once. An exact zero sum is +0, except that (-0) + (-0) is -0. A
   product added to -0 gives the rounded product, and a zero product added to -0
   keeps the product's sign.
-* A NaN input gives the quiet NaN 0x7FC00000 and raises no flag.
+* A NaN input gives the quiet NaN 0x7FC00000 and raises no flag, even with
+  inf x 0 or inf - inf.
 * inf x 0 and inf - inf give 0x7FC00000 and raise invalid. Overflow gives a
   signed infinity and raises overflow.
 * recip(x) is 1/x correctly rounded. recip(+-0) is +-inf and raises divide by
@@ -591,8 +599,8 @@ Overlaps and rejects
 
 The span of a matrix of r rows and c columns is the words from base to base +
 (r - 1) x pitch + c - 1. A transposed A is stored k x m and a transposed B n x
-k, and d is one row of m words. The inputs of a pass are A, B, C0 when used,
-and d for SOLVE. The outputs are C, and d for CHOL. Only the sizes that an
+k, and d is one row of m words. The inputs of a pass are A, B for MAC and
+SOLVE, C0 when used, and d for SOLVE. The outputs are C, and d for CHOL. Only the sizes that an
 operation uses are checked (MAC m, k and n, SOLVE m and n, CHOL m).
 
 An output may coincide exactly (same base and pitch) with one input:
@@ -634,7 +642,11 @@ it writes.
   at a time.
 * The receive path finishes a write frame before it decodes the next frame, so
   a write that must wait holds every later frame, and the receive FIFO fills.
-* The decoder takes a frame only while an entry is free.
+* A frame takes its entry when the decoder takes its header from the receive
+  FIFO. The decoder takes a write or read frame only while an entry is free,
+  and a read frame only while fewer than four earlier reads wait to start. A
+  descriptor goes into the ring first and then waits for an entry, and later
+  frames wait behind it.
 * A read counts as reading its blocks until its last word is in the transmit
   FIFO, so a long pause on ``link_tx_ready`` can hold later writers of those
   blocks.
@@ -688,17 +700,19 @@ Resets
      - ``link_rx_ready`` and ``link_tx_frame`` low. SPI unaffected.
      - As ``rst_n``, met by the two SPI writes
      - The first byte, starting a header, on the edge after you sample
-       ``link_rx_ready`` high
+       ``link_rx_ready`` high. A descriptor received whole that still waits for
+       an entry is kept, and takes its entry ahead of every later frame.
    * - ``spi_cs_n`` high
      - SPI bit counter and MISO shift register
      - ``spi_miso`` low
      - 100 ns
      - The next transfer
 
+A reset pulls the outputs in its row low as it asserts, between clock edges.
 You set and clear a CONTROL reset bit with two SPI writes. The reset takes
 effect within 8 core cycles of the first write and ends when the second lands.
-Keep ``imu_epoch`` and ``pps`` low while ``rst_n`` rises, because a level that
-is high then is counted as an edge. Do not run an SPI transfer across ``rst_n``,
+Keep ``imu_epoch``, ``pps`` and ``bist_start`` low while ``rst_n`` rises,
+because a level that is high then is counted as an edge. Do not run an SPI transfer across ``rst_n``,
 because the SPI bit counter is cleared only by ``spi_cs_n``.
 
 
@@ -719,7 +733,8 @@ the March C- test of all 11 SRAM macros. A start while the test runs is ignored.
        is low and engine registers are refused. BIST_FAIL and STATUS.bist_done
        are cleared.
    * - Running
-     - STATUS.bist_running and status bit 4 are 1, ``bist_pass`` is low
+     - STATUS.bist_running and status bit 4 are 1, ``bist_pass`` is low. Both
+       CONTROL reset bits stay 1 whatever you write.
    * - Done
      - STATUS.bist_done is 1, BIST_FAIL holds the failing macros, and
        ``bist_pass`` and STATUS.bist_pass are 1 only if none failed
@@ -778,11 +793,13 @@ it.
    * - Link reset within a descriptor frame
      - The partial descriptor is discarded without a flag. Resend it whole.
    * - Link reset within a write frame
-     - The entry is aborted and ERROR.link_abort set. The blocks of the frame
-       hold old or partly new data until a later write. Earlier passes that
-       write them still land.
+     - If the frame holds an entry, the entry is aborted and ERROR.link_abort
+       set. A frame still in the receive FIFO is dropped without a flag. The
+       blocks of the frame hold old or partly new data until a later write.
+       Earlier passes that write them still land.
    * - Link reset within a read frame
-     - The entry is aborted and ERROR.link_abort set. The answer stops at a byte
+     - If the read's last word is not yet in the transmit FIFO, the entry is
+       aborted and ERROR.link_abort set. Either way the answer stops at a byte
        boundary and is not resumed.
    * - Engine reset within a pass
      - The pass stops and every entry is gone. The pass's output words are
@@ -800,6 +817,10 @@ it.
    * - Epoch strobe during an engine reset
      - Not counted
    * - Gated descriptor while its epoch has not come
-     - The pass waits, and so do later passes and frames that conflict with it
+     - The pass waits, and so do later passes and frames that conflict with it,
+       and every frame behind a write or a fifth read that waits
    * - Frame header while all 8 entries are in use
      - The decoder waits, the receive FIFO fills and ``link_rx_ready`` falls
+   * - Read frame while four earlier reads wait to start
+     - The decoder waits until the oldest of them starts. The receive FIFO
+       fills and ``link_rx_ready`` falls.

@@ -275,16 +275,27 @@ Descriptor ring and scoreboard
 ==============================
 
 Descriptor frames land in the 256-word descriptor RAM, used as a ring of 32
-slots of 8 words. The ring has a working write pointer, which advances with
-every word, and a visible write pointer, which advances only when all 8 words of
-a descriptor are in the ring. A link reset returns the working pointer to the
-visible one, so a descriptor cut by the reset leaves nothing behind.
+slots of 8 words. The words of a descriptor go into the slot at the ring's
+write pointer, which moves to the next slot only when the descriptor takes a
+scoreboard entry. A rejected descriptor leaves its slot to the next one, and a
+link reset returns the word count to 0, so a descriptor cut by the reset leaves
+nothing behind.
 
 The scoreboard has 8 entries, allocated in the order in which frames arrive.
 Write frames, read frames and descriptors all take entries. The decoder takes a
-frame header only while an entry is free. The ring has more slots (32) than
-entries (8) plus one partial descriptor, so the words of a new descriptor never
-land in a slot that a waiting pass owns.
+write or read frame only while an entry is free, and a read frame only while
+fewer than four earlier reads wait to start, because read headers wait for the
+transmit path in a four-deep queue. A descriptor goes into the ring first and
+then waits for an entry, and the decoder takes no later frame until it has
+one. Only passes that hold an entry own a slot, and passes start in order, so
+at most 8 passes and one descriptor being received use the 32 slots, and the
+words of a new descriptor never land in a slot that a waiting pass owns.
+
+A link reset returns the decoder to the header of the next frame, but a
+descriptor received whole that still waits for an entry stays in the fetch.
+The decoder takes no frame while the fetch holds a descriptor, and the fetch
+has priority at the allocation, so that descriptor takes its entry ahead of
+every frame received after the reset and no grant serves both requesters.
 
 Each entry has a read mask and a write mask over the 64 blocks of 64 words. A
 block is in a mask when the span of an operand touches it. An entry may start
@@ -361,8 +372,9 @@ The models found or decided the following.
 
 * A descriptor header was accepted while every ring slot belonged to a waiting
   pass, so its words overwrote a waiting descriptor (trace: three passes, the
-  first gated, then a fourth descriptor). The decoder now takes a header only
-  while a scoreboard entry is free, and the ring is sized as described above.
+  first gated, then a fourth descriptor). The ring's write pointer now moves on
+  only when a descriptor takes an entry, and the ring is sized as described
+  above.
 * After a link reset, a block that an aborted write frame was to write holds old
   or partly new data. It is defined again only after a later write. Older passes
   that write it still land, and everything else follows arrival order.
@@ -1666,7 +1678,10 @@ for the next pass (two matrices of 600 words at pitch 25), 24 read headers for
 the result and one descriptor are 1,233 words, or 5,682 cycles of link time, so
 full load is bound by the lanes. At 3 lanes a pass takes 4,608 cycles and the
 link would bind, so the workload keeps double-buffered operands in the
-scratchpad instead of waiting for fresh ones before each pass.
+scratchpad instead of waiting for fresh ones before each pass. For each pass
+the workload sends the writes of its operands, then its descriptor, and then
+the 24 read headers of the previous result, because those reads wait for the
+running pass and a descriptor sent behind the fifth of them would start late.
 
 Double buffering works only if the two buffer sets share no 64-word scoreboard
 block. Otherwise the write of the next operands waits for the pass that reads
