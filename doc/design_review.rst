@@ -144,8 +144,11 @@ the ordering models (``make model``).
      - The ring's write pointer moves on only when a descriptor takes an entry,
        so a rejected descriptor leaves its slot, and 8 waiting passes and the
        descriptor being received fit in the 32 slots
-     - ``make model``, planned: ``test=wake`` with more gated descriptors queued
-       before the strobe than there are entries
+     - ``make model``, unit tests ``tb_desc_fetch`` (40 rejected descriptors
+       behind a waiting pass), ``rejects_behind_gated_pass`` and
+       ``rejects_behind_running_pass`` in ``tests/unit/core``, planned:
+       ``test=wake`` with more gated descriptors queued before the strobe than
+       there are entries
    * - M2. After a link reset, a block that the aborted write frame was to write
        holds old or partly new data.
      - minor
