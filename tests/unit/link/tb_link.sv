@@ -90,6 +90,7 @@ module tb_link;
   logic [63:0] alloc_rmask;
   logic [63:0] alloc_wmask;
   logic        desc_alloc_done = 1'b0;
+  logic        desc_held;
   logic        write_go_valid = 1'b0;
   logic        write_go_ack;
   logic        write_retire;
@@ -124,6 +125,7 @@ module tb_link;
     .alloc_rmask(alloc_rmask),
     .alloc_wmask(alloc_wmask),
     .desc_alloc_done(desc_alloc_done),
+    .desc_held(desc_held),
     .go_valid(write_go_valid),
     .go_ack(write_go_ack),
     .retire(write_retire),
@@ -492,6 +494,9 @@ module tb_link;
   integer next_entry = 0;
   integer desc_count = 0;
   integer desc_alloc_wait = -1;
+
+  // The fetch holds a descriptor from its last word until its entry
+  assign desc_held = desc_alloc_wait >= 0;
   integer core_cycle = 0;
   integer current_write_frame = 0;
 
