@@ -146,9 +146,11 @@ scheme = "synchroniser"
 from = ["u_core.u_spi.request_toggle", "u_core.u_spi.acknowledge_toggle"]
 reason = "SPI register request and acknowledge toggles, each through a two-flop synchronizer"
 
+# The MBIST engine's hold and running registers are equal, and synthesis keeps
+# one of them under either name. The SPI status synchronizer reads running.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist.hold", "u_core.u_regs.err", "u_core.u_regs.irq"]
+from = ["u_core.u_mbist.running", "u_core.u_regs.err", "u_core.u_regs.irq"]
 reason = "status levels shown in the SPI status byte, each through a two-flop synchronizer in the SPI domain"
 
 [[crossing]]
