@@ -5,7 +5,7 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/kfa_chip/base
 
-.PHONY: layout-picture stage-keys synth floorplan place cts shift-hold global-route route eco port-hold supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
+.PHONY: layout-picture stage-keys synth floorplan place cts shift-hold global-route route eco port-hold wires supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
 
 # Repair margins of the tree and ECO stages
 SHIFT_HOLD_MARGIN = 0.05
@@ -117,10 +117,33 @@ $(FLOW_RESULTS)/5_4_port_hold.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/port_hold.tc
 	grep "^worst slack\|^port hold:" $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_port_hold.log
 	@$(STAGE_KEYS) mark port_hold
 
-# Supply connections of the cells added after the grid
-supply: port-hold $(FLOW_RESULTS)/5_5_supply.odb
+# Open nets in the extracted wires, rerouted until every network is whole
+wires: port-hold $(FLOW_RESULTS)/5_4_wires.odb
 
-$(FLOW_RESULTS)/5_5_supply.odb: $(FLOW_RESULTS)/5_4_port_hold.odb flow/supply_connect.tcl
+$(FLOW_RESULTS)/5_4_wires.odb: $(FLOW_RESULTS)/5_4_port_hold.odb flow/wire_repair.tcl flow/open_nets.py flow/eco_extract.tcl
+	@input=$<; \
+	for pass in 1 2 3 4; do \
+	  ECO_INPUT=$$input ECO_CORNER=typ ECO_SPEF=$(FLOW_RESULTS)/5_4_wires_$$pass.spef \
+	    openroad -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/eco_extract.tcl \
+	    > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_wires_$$pass.extract.log 2>&1 || exit 1; \
+	  $(PYTHON) flow/open_nets.py $(FLOW_RESULTS)/5_4_wires_$$pass.spef > $(FLOW_RESULTS)/5_4_wires_$$pass.nets || exit 1; \
+	  echo "wires: pass $$pass, $$(wc -l < $(FLOW_RESULTS)/5_4_wires_$$pass.nets) open nets"; \
+	  if [ ! -s $(FLOW_RESULTS)/5_4_wires_$$pass.nets ]; then cp $$input $@; break; fi; \
+	  if [ $$pass = 4 ]; then echo "wires: nets still open after 3 reroutes"; exit 1; fi; \
+	  WIRE_PASS=$$pass WIRE_INPUT=$$input WIRE_OUTPUT=$(FLOW_RESULTS)/5_4_wires_$$pass.odb WIRE_NETS=$(FLOW_RESULTS)/5_4_wires_$$pass.nets \
+	    WIRE_REPORT_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/kfa_chip/base FLOW_DIR=$(CURDIR)/flow \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    openroad -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/wire_repair.tcl \
+	    > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_wires_$$pass.log 2>&1 || exit 1; \
+	  grep "^wire repair:" $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_wires_$$pass.log; \
+	  input=$(FLOW_RESULTS)/5_4_wires_$$pass.odb; \
+	done
+	@$(STAGE_KEYS) mark wires
+
+# Supply connections of the cells added after the grid
+supply: wires $(FLOW_RESULTS)/5_5_supply.odb
+
+$(FLOW_RESULTS)/5_5_supply.odb: $(FLOW_RESULTS)/5_4_wires.odb flow/supply_connect.tcl
 	SUPPLY_INPUT=$< SUPPLY_OUTPUT=$@ openroad -exit -no_splash $(CURDIR)/flow/supply_connect.tcl \
 	  > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_5_supply.log 2>&1
 	grep "^supply:" $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_5_supply.log
