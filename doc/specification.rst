@@ -467,7 +467,7 @@ their pads. The link clock reaches them as data through the select pins of
 the transmit muxes, so their hold check has no register to delay and the
 resizer cannot repair it. The flow puts three sg13g2_dlygate4sd3_1 in front
 of each select pin after the clock tree (``flow/post_cts.tcl``), and after
-the ECO rounds a last stage (``flow/port_hold.tcl``) puts one more behind each
+the ECO rounds a stage of its own (``flow/port_hold.tcl``) puts one more behind each
 transmit mux whose output misses hold by the 50 ps margin at the fast corner,
 on the extracted routed database. The setup window of half a link period has
 over 4 ns to spare for them. In run full-10 the ECO database missed by up to
@@ -1032,6 +1032,16 @@ is 814 um apart against 984 um before. The longest request wire, from the
 address generator at the centre to the bank port of bank 0 or bank 3 at a
 corner of the band, falls from about 1.6 mm to about 1.5 mm (Manhattan), or
 about 0.04 ns less at 0.4 ns/mm at the slow corner.
+
+After the port hold stage the flow extracts the routed database and looks for
+nets whose extracted network does not join every pin (``flow/open_nets.py``).
+The extractor joins a net's wire runs where they meet, and on rare routes it
+leaves the driver's run apart from the loads' runs although the shapes touch,
+so the net would get no wire delay in any timing check. The wire stage
+(``flow/wire_repair.tcl``) routes each such net again with the straight runs
+of its old wire blocked, because with the same room the router draws the same
+wire, and repeats with the nets of the cells within 10 and then 30 um until
+none is open. In run full-11 one tie net of a spare cluster needed it.
 
 
 Power grid
@@ -1814,4 +1824,7 @@ RTL the chip testbench measures ``epoch_cycles`` 27,549, ``recurrence_cycles``
 in this document are derived unless a measurement is given. Runs full-2 and
 full-3 (``runs/full_2.rst``, ``runs/full_3.rst``) repeated the bench on the
 synthesized and the final netlist, from random and all-ones starts, and MBIST
-on the final netlist in 5,196 cycles. Run full-3 is signed off.
+on the final netlist in 5,196 cycles. Run full-3 is signed off. The chip-level
+unit bench in ``tests/unit/core`` checks at the pins that rejected descriptors
+behind a waiting pass leave its descriptor intact, and that a link reset with
+a received descriptor waiting for an entry leaves the receive path working.

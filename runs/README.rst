@@ -199,3 +199,16 @@ beside this file.
      - none (main rules and density)
      - 1.116 (62,010 cells), 53.6%
      - ``full_10.rst``, ``release_1_3.rst``
+   * - full-11
+     - signed off (SIGNOFF PASS) from one ``make signoff`` on an empty build
+       folder at commit 817e2ce, continued at commit 5d75f1e by stage keys
+       (first sign-off failed crossings on a renamed MBIST register and
+       parasitics on one tie net, mended by the new wire stage); sealed and
+       filled GDS; ``tie_cells`` and ``spare_cells`` fail; release 1.4
+     - +0.056 / +0.056 / +8.288
+     - 0
+     - +0.050 (fast)
+     - none
+     - none (main rules and density)
+     - 1.113 (62,000 cells), 53.5%
+     - ``full_11.rst``
