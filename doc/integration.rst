@@ -5,7 +5,12 @@ Oilfish-KFA integration notes
 These notes are for placing Oilfish-KFA on a navigation module board and for
 testing it in production. The pins and their timing are specified in
 *Oilfish-KFA interface*, and the pad order in *Oilfish-KFA pinout*. The
-figures come from run full-10 (``runs/full_10.rst``) unless a row says otherwise.
+figures come from run full-10 (``runs/full_10.rst``), the layout of release
+1.3, unless a row says otherwise. Release 1.4 (run full-11) has the same
+outline and pads. Its own power, IR and clock reports are in its hand-off
+(``runs/release_1_4.rst``). There the standard cells draw 41.8, 12.0 and
+3.3 mW at full load, partial load and idle, against 42.0, 12.0 and 3.3 mW
+here.
 
 
 Supplies and pads
@@ -370,15 +375,17 @@ Both include the clock insertion of the chip's trees.
 Spare cells and metal-only fixes
 ================================
 
-The base layers of release 1.3 hold spare gates and flops for a later fix that
+The base layers of release 1.4 hold spare gates and flops for a later fix that
 changes only Metal1 to Metal5 and their vias. ``spare_cells.csv`` in the
 hand-off lists every spare (instance, cell, lower-left corner in um,
 orientation, cluster and cluster kind), written from the final database by
 ``scripts/spare_list.py``. Floor clusters of 12 cells lie on a 170 um lattice
 over the whole core, a control cluster of 18 cells lies at the centre of each
-control unit, and six more floor clusters stand beside cells that the tree
-and timing repair added out of reach (83 clusters, 1,038 cells), so every
-cell of the core has a cluster within 200 um (179.4 um at most). The
+control unit, and four more floor clusters stand beside cells that the tree
+and the shift hold repair added out of reach (86 clusters, 1,074 cells in run
+full-11).
+Every cell of the core has a cluster within 218.8 um, and three buffers of
+the global-route repair lie beyond the 200 um that the floor aims at. The
 mix is in *Oilfish-KFA specification*, section Spare cells and decoupling.
 
 Every spare input is tied low through a shared sg13g2_tielo, and every spare
@@ -404,11 +411,13 @@ will not use them unless the fix clears it on the cells it connects.
 Sign-off status
 ===============
 
-The layout of run full-10 is the one to integrate (release 1.3). It was built
-from the repository by ``make signoff`` and gives SIGNOFF PASS from the
-sign-off command, with one of the project's own targets open: the insertion
-delay of ``core_clk`` (3.238 ns against 3.2 ns at the slow corner), which does
-not change the port timing above. Its figures are those of the sign-off command
+The layout of run full-11 is the one to integrate (release 1.4). Release 1.3
+(run full-10) has two ordering faults in the descriptor ring and the frame
+decoder and is replaced. Run full-11 was built from the repository by ``make
+signoff`` and gives SIGNOFF PASS from the sign-off command, with two of the
+project's own targets open, the widest tie net (141.6 um against 100 um) and
+the reach of the spare clusters (218.8 um against 200 um), neither of which
+changes the port timing above. Its figures are those of the sign-off command
 and the project checks on the final netlist, the extracted parasitics and the
 sealed GDS, as listed in the README. Timing uses the kit's SRAM Liberty views
 at the slow, typical and fast corners, and RTL simulation uses the kit's

@@ -1,5 +1,5 @@
 Run full-11: ordering mends in the descriptor ring and the frame decoder
-=======================================================================
+========================================================================
 
 Run full-11 laid out the RTL of commit 817e2ce, which mends two ordering
 faults of release 1.3. Rejected descriptors moved the descriptor ring's write
