@@ -144,8 +144,8 @@ beside the clone, started at 09:21 UTC on the database of the wire stage:
 Before and after
 ----------------
 
-The cell counts are those of the port hold stage's database. The project's
-power, IR and hand-off reports were not made for this run.
+The cell counts are those of the port hold stage's database. The power, IR
+and hand-off reports of this run are in ``runs/release_1_4.rst``.
 
 .. list-table::
    :header-rows: 1
