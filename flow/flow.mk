@@ -5,7 +5,7 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/kfa_chip/base
 
-.PHONY: layout-picture stage-keys synth floorplan place cts shift-hold global-route route eco port-hold wires supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
+.PHONY: layout-picture stage-keys synth floorplan place cts shift-hold global-route route eco port-hold reach wires supply finish stage-timing check-floorplan flow-clean seal-fill density handoff
 
 # Repair margins of the tree and ECO stages
 SHIFT_HOLD_MARGIN = 0.05
@@ -117,10 +117,21 @@ $(FLOW_RESULTS)/5_4_port_hold.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/port_hold.tc
 	grep "^worst slack\|^port hold:" $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_port_hold.log
 	@$(STAGE_KEYS) mark port_hold
 
-# Open nets in the extracted wires, rerouted until every network is whole
-wires: port-hold $(FLOW_RESULTS)/5_4_wires.odb
+# Spare reach and tie spans of the cells that the repairs leave
+reach: port-hold $(FLOW_RESULTS)/5_4_reach.odb
 
-$(FLOW_RESULTS)/5_4_wires.odb: $(FLOW_RESULTS)/5_4_port_hold.odb flow/wire_repair.tcl flow/open_nets.py flow/eco_extract.tcl
+$(FLOW_RESULTS)/5_4_reach.odb: $(FLOW_RESULTS)/5_4_port_hold.odb flow/reach_repair.tcl flow/spare_mix.tcl flow/clusters.tcl flow/fastroute.tcl
+	REACH_INPUT=$< REACH_OUTPUT=$@ REACH_REPORT_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/kfa_chip/base FLOW_DIR=$(CURDIR)/flow \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  openroad -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/reach_repair.tcl \
+	  > $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_reach.log 2>&1
+	grep "^reach:" $(FLOW_WORK)/logs/ihp-sg13g2/kfa_chip/base/5_4_reach.log
+	@$(STAGE_KEYS) mark reach
+
+# Open nets in the extracted wires, rerouted until every network is whole
+wires: reach $(FLOW_RESULTS)/5_4_wires.odb
+
+$(FLOW_RESULTS)/5_4_wires.odb: $(FLOW_RESULTS)/5_4_reach.odb flow/wire_repair.tcl flow/open_nets.py flow/eco_extract.tcl
 	@input=$<; \
 	for pass in 1 2 3 4; do \
 	  ECO_INPUT=$$input ECO_CORNER=typ ECO_SPEF=$(FLOW_RESULTS)/5_4_wires_$$pass.spef \

@@ -34,6 +34,8 @@ LATE_STAGES = [
     ("eco", [], ["5_4_eco.odb"]),
     ("port_hold", ["flow/port_hold.tcl", "flow/eco_extract.tcl", "flow/corner_views.tcl", "flow/clock_wires.tcl",
                    "constraints/func.sdc", "constraints/common.tcl"], ["5_4_port_hold*"]),
+    ("reach", ["flow/reach_repair.tcl", "flow/spare_mix.tcl", "flow/clusters.tcl", "flow/fastroute.tcl"],
+     ["5_4_reach*"]),
     ("wires", ["flow/wire_repair.tcl", "flow/open_nets.py", "flow/eco_extract.tcl", "flow/fastroute.tcl"],
      ["5_4_wires*"]),
     ("supply", ["flow/supply_connect.tcl"], ["5_5_*", "5_route.odb"]),
