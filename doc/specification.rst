@@ -1033,8 +1033,9 @@ address generator at the centre to the bank port of bank 0 or bank 3 at a
 corner of the band, falls from about 1.6 mm to about 1.5 mm (Manhattan), or
 about 0.04 ns less at 0.4 ns/mm at the slow corner.
 
-After the port hold stage the flow extracts the routed database and looks for
-nets whose extracted network does not join every pin (``flow/open_nets.py``).
+After the port hold and reach stages the flow extracts the routed database
+and looks for nets whose extracted network does not join every pin
+(``flow/open_nets.py``).
 The extractor joins a net's wire runs where they meet, and on rare routes it
 leaves the driver's run apart from the loads' runs although the shapes touch,
 so the net would get no wire delay in any timing check. The wire stage
@@ -1177,6 +1178,16 @@ ties its inputs in groups of up to eight within 60 um. The 15 um left to the
 clusters for 22 cells, and the final reach is 179.4 um at most. The reach is
 measured by the ``spare_cells`` check from each cell to each cluster's
 centre.
+
+The global-route repair, the ECO rounds and the hold stage of the link
+transmit outputs still add cells after that step. In run full-11 three
+buffers of the global-route repair lay up to 218.8 um from a cluster centre.
+So the reach stage (``flow/reach_repair.tcl``), after the port hold stage,
+runs the same measure on the routed database and gives every cell more than
+185 um from each cluster centre a floor cluster in the same way. The new cells
+are legalised beside them, with the nearest decap cells removed to make room,
+and their nets are routed as in an ECO round. In run full-12, on the port
+hold database of run full-11, it added one cluster for those three buffers.
 
 On the placement of run full-8 the plan of release 1.3's first run gave 75
 floor clusters and 7 control clusters, 1,026 cells and 15,889 um2, which is
@@ -1501,6 +1512,17 @@ tie nets spanned 106.9 um: its tie cell, beside the transmit FIFO, was
 legalised out of the macro's 20 um halo, which the 60 um cut at the macros
 now allows for. In run full-10, with that cut, the widest of the 1,641 tie
 nets spans 93.8 um, four pins at the receive FIFO.
+
+Cells still move after the tie step. In run full-11 legalisation put two
+inverters of a spare cluster from the reach step about 85 um from the rest,
+and their tie net spanned 141.6 um. The reach stage (see Spare cells above)
+therefore measures every tie net on the routed database once more. A net
+wider than 90 um is cut into groups within 60 um, the group nearest the tie
+cell keeps it, moved to the group's centre, and each other group gets a tie
+cell of the same kind at its centre. The 10 um under the limit is left for
+the legalisation of those tie cells. In run full-12 the stage found 5 nets
+of 91.2 to 141.6 um. Four were cut into nine groups, and the fifth kept its
+pins with its tie cell moved to their centre.
 
 SRAM read stage
 ---------------

@@ -212,3 +212,15 @@ beside this file.
      - none (main rules and density)
      - 1.113 (62,000 cells), 53.5%
      - ``full_11.rst``
+   * - full-12
+     - signed off (SIGNOFF PASS, every project check passes) from ``make
+       signoff`` at commit b6a2e62 on a copy of run full-11's build folder,
+       every stage up to the port hold stage kept by its key, then the new
+       reach stage; sealed and filled GDS; release 1.5
+     - +0.055 / +0.055 / +8.288
+     - 0
+     - +0.050 (fast)
+     - none
+     - none (main rules and density)
+     - 1.114 (62,021 cells), 53.5%
+     - ``full_12.rst``
