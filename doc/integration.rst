@@ -5,12 +5,8 @@ Oilfish-KFA integration notes
 These notes are for placing Oilfish-KFA on a navigation module board and for
 testing it in production. The pins and their timing are specified in
 *Oilfish-KFA interface*, and the pad order in *Oilfish-KFA pinout*. The
-figures come from run full-10 (``runs/full_10.rst``), the layout of release
-1.3, unless a row says otherwise. Release 1.4 (run full-11) has the same
-outline and pads. Its own power, IR and clock reports are in its hand-off
-(``runs/release_1_4.rst``). There the standard cells draw 41.8, 12.0 and
-3.3 mW at full load, partial load and idle, against 42.0, 12.0 and 3.3 mW
-here.
+figures come from run full-12 (``runs/full_12.rst``), the layout of release
+1.5, and its hand-off (``runs/release_1_5.rst``).
 
 
 Supplies and pads
@@ -99,15 +95,15 @@ lanes with both links streaming, partial load is one filter epoch in each
      - Partial load
      - Idle
    * - Standard cells
-     - 42.0
-     - 12.0 (28.6%)
-     - 3.3 (7.8%)
+     - 41.8
+     - 12.0 (28.7%)
+     - 3.3 (8.0%)
    * - of which clock network and decap leakage
-     - 10.7
-     - 4.8
+     - 10.5
+     - 4.7
      - 2.0
    * - of which the two FMA lanes
-     - 24.6
+     - 24.7
      - 4.5
      - 0.0
    * - SRAMs
@@ -119,16 +115,16 @@ lanes with both links streaming, partial load is one filter epoch in each
      - 9.2
      - 8.0
    * - Chip
-     - 61.6
+     - 61.4
      - 21.2
-     - 11.2
+     - 11.3
 
 The split by unit and group of each workload is in the hand-off reports
 (``reports/power_*.rpt`` of ``make handoff``). The power report counts the
 decap cells, which have no output, in the clock network group, so their
 leakage (about 0.1 mW) sits in that row. The sign-off command's own power
-check, which averages its whole run of the full-load workload, gives 53.6 mW
-for the chip, of which 9.18 mW in the clock network.
+check, which averages its whole run of the full-load workload, gives 53.5 mW
+for the chip, of which 8.97 mW in the clock network.
 
 Plan the core supply for 55 mW, which is 1.25 times the full-load power of the
 standard cells and SRAMs. The
@@ -150,33 +146,34 @@ IR drop
      - VSS drop
      - Worst SRAM supply pin
    * - Full load
-     - 43.4
-     - 2.7 mV (0.22%)
+     - 43.2
+     - 2.5 mV (0.21%)
      - 2.7 mV (0.23%)
-     - 2.1 mV (VSS, bank 6)
+     - 2.2 mV (VSS, bank 6)
    * - Partial load
      - 12.0
-     - 1.0 mV (0.08%)
-     - 1.0 mV (0.08%)
+     - 0.8 mV (0.07%)
+     - 0.9 mV (0.08%)
      - 0.6 mV (VSS, bank 6)
    * - Idle
      - 3.3
-     - 0.6 mV (0.05%)
      - 0.4 mV (0.03%)
+     - 0.5 mV (0.04%)
      - 0.1 mV (VSS, bank 6)
    * - 1.25 times full load
-     - 54.2
-     - 3.3 mV (0.28%)
-     - 3.4 mV (0.28%)
-     - 2.6 mV (VSS, bank 6)
+     - 54.0
+     - 3.2 mV (0.27%)
+     - 3.4 mV (0.29%)
+     - 2.7 mV (VSS, bank 6)
 
 .. image:: images/ir_drop_full_load.png
    :alt: Static drop on VDD and VSS at 1.25 times full load
    :width: 480
 
 The drop map at 1.25 times full load is made by ``make ir-map``. The worst
-drop lies in the middle of the compute band, between the bank rows, at the
-drivers of the unit clock gates (about 1660, 1195 um). The
+drop lies in the compute band above the middle bank row, near the drivers of
+the unit clock gates, at about (1685, 1065) um on VDD and (2205, 1025) um on
+VSS. The
 solver uses the kit's sheet and via resistances, and the pads' package and
 bond wires are not modelled.
 
@@ -226,20 +223,20 @@ not add it to the board budget.
      - Insertion, fast corner (ns)
    * - ``core_clk``
      - 9,716 and 11 SRAMs
-     - 2.76 to 3.24
-     - 1.18 to 1.37
+     - 2.73 to 3.15
+     - 1.20 to 1.33
    * - ``link_rx_clk``
      - 309 and 2 SRAM ports
-     - 2.13 to 3.03
-     - 0.90 to 1.27
+     - 2.11 to 3.05
+     - 0.87 to 1.26
    * - ``spi_sclk``
      - 66
-     - 1.58 to 2.40
-     - 0.63 to 0.97
+     - 1.47 to 2.31
+     - 0.58 to 0.93
 
-The forwarded ``link_tx_clk`` leaves its pad 6.08 ns (rising) and 6.55 ns
-(falling) after the ``link_rx_clk`` edge at the slow corner, and 2.62 ns and
-2.54 ns at the fast corner. The transmit data are launched from the same tree,
+The forwarded ``link_tx_clk`` leaves its pad 5.90 ns (rising) and 6.36 ns
+(falling) after the ``link_rx_clk`` edge at the slow corner, and 2.54 ns and
+2.46 ns at the fast corner. The transmit data are launched from the same tree,
 and the output timing of *Oilfish-KFA interface* is met with these figures.
 
 
@@ -375,18 +372,17 @@ Both include the clock insertion of the chip's trees.
 Spare cells and metal-only fixes
 ================================
 
-The base layers of release 1.4 hold spare gates and flops for a later fix that
+The base layers of release 1.5 hold spare gates and flops for a later fix that
 changes only Metal1 to Metal5 and their vias. ``spare_cells.csv`` in the
 hand-off lists every spare (instance, cell, lower-left corner in um,
 orientation, cluster and cluster kind), written from the final database by
 ``scripts/spare_list.py``. Floor clusters of 12 cells lie on a 170 um lattice
 over the whole core, a control cluster of 18 cells lies at the centre of each
-control unit, and four more floor clusters stand beside cells that the tree
-and the shift hold repair added out of reach (86 clusters, 1,074 cells in run
-full-11).
-Every cell of the core has a cluster within 218.8 um, and three buffers of
-the global-route repair lie beyond the 200 um that the floor aims at. The
-mix is in *Oilfish-KFA specification*, section Spare cells and decoupling.
+control unit, and five more floor clusters stand beside cells that the tree,
+the shift hold repair and the global-route repair added out of reach
+(87 clusters, 1,086 cells in run full-12). Every cell of the core has a
+cluster centre within 177.1 um. The mix is in *Oilfish-KFA specification*,
+section Spare cells and decoupling.
 
 Every spare input is tied low through a shared sg13g2_tielo, and every spare
 output is open. To use a spare in a fix:
@@ -411,15 +407,13 @@ will not use them unless the fix clears it on the cells it connects.
 Sign-off status
 ===============
 
-The layout of run full-11 is the one to integrate (release 1.4). Release 1.3
-(run full-10) has two ordering faults in the descriptor ring and the frame
-decoder and is replaced. Run full-11 was built from the repository by ``make
-signoff`` and gives SIGNOFF PASS from the sign-off command, with two of the
-project's own targets open, the widest tie net (141.6 um against 100 um) and
-the reach of the spare clusters (218.8 um against 200 um), neither of which
-changes the port timing above. Its figures are those of the sign-off command
-and the project checks on the final netlist, the extracted parasitics and the
-sealed GDS, as listed in the README. Timing uses the kit's SRAM Liberty views
+The layout of run full-12 is the one to integrate (release 1.5). It carries
+the placement, routing and ECO rounds of release 1.4 (run full-11), with one
+more spare cluster and five tie nets mended, and releases 1.4 and 1.3 are
+replaced. Run full-12 gives SIGNOFF PASS from the sign-off command, and every
+project check passes. Its figures are those of the sign-off command and the
+project checks on the final netlist, the extracted parasitics and the sealed
+GDS, as listed in the README. Timing uses the kit's SRAM Liberty views
 at the slow, typical and fast corners, and RTL simulation uses the kit's
 behavioural SRAM models. Power is taken at the typical corner from the
 activity of each workload on the final netlist without cell delays, so glitch

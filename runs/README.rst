@@ -223,4 +223,4 @@ beside this file.
      - none
      - none (main rules and density)
      - 1.114 (62,021 cells), 53.5%
-     - ``full_12.rst``
+     - ``full_12.rst``, ``release_1_5.rst``
